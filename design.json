@@ -1,0 +1,40 @@
+{
+  "top": "velvetleaf_lsc",
+  "files": [
+    "rtl/lsc_clock_gate.sv",
+    "rtl/lsc_reset_sync.sv",
+    "rtl/lsc_sram_2p.sv",
+    "rtl/lsc_tap_in.sv",
+    "rtl/lsc_packet_rx.sv",
+    "rtl/lsc_frame_params.sv",
+    "rtl/lsc_linebuf_wr.sv",
+    "rtl/lsc_linebuf_rd.sv",
+    "rtl/lsc_window.sv",
+    "rtl/lsc_demosaic.sv",
+    "rtl/lsc_white_balance.sv",
+    "rtl/lsc_tone_curve.sv",
+    "rtl/lsc_compare.sv",
+    "rtl/lsc_tile_accum.sv",
+    "rtl/lsc_fault_ctrl.sv",
+    "rtl/lsc_report.sv",
+    "rtl/velvetleaf_lsc.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 8.978, "target_ns": 8.978}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "velvetleaf_lsc_tb",
+    "files": ["tb/velvetleaf_lsc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=clean"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lsc_model.py",
+  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_line_cycles", "claimed": 960},
+  "lineage": {"kind": "own", "documents": []}
+}

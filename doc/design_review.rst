@@ -1,0 +1,102 @@
+.. ======================================================================
+.. design_review.rst
+.. Findings of the plan review and their coverage
+.. ======================================================================
+
+=============================
+Velvetleaf-LSC design review
+=============================
+
+1 Scope
+=======
+
+The architecture plan was reviewed against the requirements before any design
+work, by reviewers who had no part in the plan and worked concrete cases
+through it. A second set of cases was later worked out from the plan and the
+requirements alone. Each finding below is a case that failed on the plan as
+it then stood. The specification (design plan and interface specification)
+carries every fix, and each finding has a testbench run, an assertion or a
+flow run that covers it. Run names are those of the testbench plan.
+
+2 Findings
+==========
+
+The table below lists the findings, their severity, the fix and the covering
+test or run.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At a raw lead of one line + 22 pixels, priming ended about 3 cycles after main beat 0 arrived, and a merged priming advance left the pipe one position short for the whole frame.
+     - High
+     - Each position is issued as soon as its raw words are written (the underrun pointer test). A beat before its position is ready is an underrun and is never merged. Rules 1 and 2 of the interface specification give the exact bounds.
+     - Run ``lead``: every position at the exact minimum lead (rule 1) and frame gap (rule 2), and one cycle below, which must fault
+   * - DR-2
+     - A packet late in the blanking was applied one frame late, and a packet arriving at the bank copy left a half-written bank.
+     - High
+     - Packets count only at the expected length. The write bank is locked from the raw frame start to the copy, and a beat in that window is a packet fault.
+     - Run ``config``: late packets that change gains, curve and tolerances, and a cut-short packet
+   * - DR-3
+     - Reset released between the raw and the main frame start paired the wrong frames, and a packet before the first frame start after reset was lost.
+     - High
+     - A packet counts only from its first beat. The raw side arms at the first frame start after a complete packet, the main side at its first frame start after that.
+     - Run ``reset``: release between the two frame starts and in mid-line, with a transfer in the first cycle after reset
+   * - DR-4
+     - Priming cycles enabled the compare and the accumulators with stale main data, which raised a gross fault at every frame start.
+     - Medium
+     - ``beat`` alone drives compare, gross test, accumulators and bucket. ``advance`` drives only the prefetch pipe and the read ports.
+     - Runs ``clean`` and ``stalls``: fault low and every tile count zero
+   * - DR-5
+     - Port A wrote a word on the same edge that port B of that macro read it, and all six read ports toggled on every advance.
+     - Medium
+     - Only the window slots are read, and a word is read only after the cycle in which it was written.
+     - Assertion in ``lsc_sram_2p`` in every run and in gate-level simulation
+   * - DR-6
+     - Six stacked SRAMs left 37 um for each pin row and did not fit the core at 20 tiles per row.
+     - High
+     - SRAMs in an L: two on the south edge facing an 80 um channel, four in two facing pairs with 160 um channels on the east edge.
+     - Floorplan stage and the CI floorplan check, at the chosen and the smallest core
+   * - DR-7
+     - Tree, scan, reset and tie cells were estimated at 3,500 against 6,000 to 8,000 under the fanout limit of 8.
+     - Medium
+     - Overhead estimated at 7,000 cells. ``TILES_PER_ROW`` is set from the trial synthesis to come nearest 31,000 placed cells.
+     - Trial synthesis and placement record in runs/
+   * - DR-8
+     - With ``sts_tready`` low for one line, a 30-word FIFO dropped about 30 words with no trace.
+     - Medium
+     - The FIFO holds 2T + 2 words, every record of one tile row and the frame record, and the longest tolerated low time is stated. A drop sets a lost flag and raises ``fault``.
+     - Run ``backpressure``: low across one tile row (no loss) and across several (lost flag and fault)
+   * - DR-9
+     - Replicated borders average a neighbour of another colour into border pixels, which a main pipe that keeps the colour phase would not match.
+     - Question
+     - No change, because the requirements fix replicated borders. The integration notes ask the main pipe's owner to confirm the rule.
+     - Model tests and run ``borders``: errors on all four edges and corners
+   * - DR-10
+     - The plan quoted SRAM hold times of 0.85 and 0.6 ns, where the slow Liberty gives 1.03 to 1.38 ns on data and address.
+     - Low
+     - The plan quotes the Liberty figures. Registers at the macro and an early SRAM clock cover them.
+     - Hold at both corners in the sign-off run
+   * - RC-1
+     - A main pipe with a latency of one line + 40 cycles and horizontal blanking made the prefetch wait for the next raw line near each line end, which the plan raised as a false underrun.
+     - High
+     - The prefetch pipe may hold empty positions and squeezes them out as raw words arrive. Underrun is raised only when a beat finds the head empty. Line-start registers give word 0, so lines need no extra read.
+     - Run ``hblank``: latency of one line + 40 cycles with 690 cycles of blanking on both taps and raw stalls at line starts
+   * - RC-2
+     - A reset released inside a configuration packet either faulted on the tail's length or lost the next good packet.
+     - Medium
+     - After reset the first configuration beat starts a packet, and shorter packets are discarded without a fault until one packet of the expected length has ended.
+     - Run ``config``: reset released in the middle of a packet
+
+3 Open points
+=============
+
+No finding is open in the specification. Coverage is recorded in the
+testbench plan, and the runs that have not passed yet are listed in
+``signoff/pending``.

@@ -1,0 +1,324 @@
+.. ======================================================================
+.. plan.rst
+.. Velvetleaf-LSC design plan and specification
+.. ======================================================================
+
+==================================
+Velvetleaf-LSC design plan
+==================================
+
+1 Design
+========
+
+Velvetleaf-LSC is the lockstep checker of the front-camera image pipe. It
+watches the raw tap at the input of the main pipe and the main-output tap at
+its end, recomputes demosaic, white balance and tone for every pixel in a
+reduced-precision shadow pipe, and compares the result with the main pipe's
+output. It handles two pixels per cycle, so a 1920-pixel line takes 960
+cycles. Differences over tolerance are counted in 64 x 64 tiles and reported
+on a 32-bit status stream to the safety manager, and a level fault output
+flags gross differences, a full leaky bucket and protocol errors.
+
+The block is one flat level, ``velvetleaf_lsc``, hardened on IHP SG13G2 at
+111.375 MHz (8.978 ns). It has one clock, ``clk``, one asynchronous reset,
+``rst_n``, and six ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` two-port SRAMs as line
+buffers. The ports, stream rules, packet and record formats and fault causes
+are given in the interface specification. This document gives the function
+bit-exactly, the micro-architecture, the clocking and the floorplan.
+
+2 Targets
+=========
+
+The targets of the specification are listed below.
+
+.. table:: Targets
+
+   ======================================  ==========================================
+   Target                                  Value
+   ======================================  ==========================================
+   Clock                                   111.375 MHz, 8.978 ns
+   Setup corner                            slow, 1.08 V, 125 C, 5% OCV
+   Hold corners                            slow and fast
+   Uncertainty                             270 ps setup, 50 ps hold
+   Scan shift                              25 MHz, 40 ns
+   Tap input delay                         3.6 ns
+   Status and fault output delay           4.5 ns (``sts_tready`` input 4.5 ns)
+   Outline                                 Rectangle, height 1.6 x width, long edge
+                                           west, 52% starting utilization
+   Signal layers                           Metal1 to Metal5
+   Power grid                              Metal5 and TopMetal1 (TopMetal2 free)
+   Static IR drop                          3% of the supply on each rail
+   Gross fault latency                     At most 12 cycles from the main beat
+   Size                                    About 31,000 cells, six SRAMs
+   ======================================  ==========================================
+
+3 Function
+==========
+
+The shadow pipe computes, for each main beat of line *y* and word *w*, the
+two pixels *x* = 2\ *w* and 2\ *w* + 1 in three steps. All arithmetic is on
+unsigned integers, and ``>>`` is a right shift that truncates.
+
+3.1 Demosaic
+------------
+
+*P*\ (*x*, *y*) is the 12-bit raw value. Neighbours are read at clamped
+coordinates, so a border pixel is replicated: *x* = −1 reads *x* = 0, *x* = *W*
+reads *x* = *W* − 1, and lines alike. The colour of a site follows the RGGB
+mosaic. With N, S, W and E the four direct neighbours and NW, NE, SW and SE
+the four diagonal ones:
+
+.. table:: Bilinear demosaic
+
+   ==========================  ===========  ===================================  ===================================
+   Site                        Own channel  Cross channel                        Third channel
+   ==========================  ===========  ===================================  ===================================
+   R (*x*, *y* even)           R = *P*      G = (N + S + W + E) >> 2             B = (NW + NE + SW + SE) >> 2
+   B (*x*, *y* odd)            B = *P*      G = (N + S + W + E) >> 2             R = (NW + NE + SW + SE) >> 2
+   G, *y* even, *x* odd        G = *P*      R = (W + E) >> 1                     B = (N + S) >> 1
+   G, *y* odd, *x* even        G = *P*      B = (W + E) >> 1                     R = (N + S) >> 1
+   ==========================  ===========  ===================================  ===================================
+
+The results are 12 bits.
+
+3.2 White balance
+-----------------
+
+Each channel *c* is multiplied by its unsigned 2.8 gain *g*\ :sub:`c`
+(10 bits), rounded half up and saturated to 12 bits:
+
+   *c*\ ' = min(4095, (*c* · *g*\ :sub:`c` + 128) >> 8)
+
+3.3 Tone curve
+--------------
+
+One curve of 33 knots *K*\ [0..32] (10 bits each) serves all channels. The
+input is split into a segment and a fraction of 7 bits, and the value is
+interpolated with truncation:
+
+   *i* = *c*\ ' >> 7,   *f* = *c*\ ' mod 128
+
+   *t* = (*K*\ [*i*] · (128 − *f*) + *K*\ [*i* + 1] · *f*) >> 7
+
+The result is 10 bits. *K*\ [32] is reached only as the upper end of the last
+segment.
+
+3.4 Compare, tiles and bucket
+-----------------------------
+
+The shadow value *t* of each channel of each pixel is compared with the main
+value. The tests, tile counts, leaky bucket and records are given in the
+interface specification, sections 6 and 7.
+
+4 Micro-architecture
+====================
+
+4.1 Units
+---------
+
+The units below are one module each, under ``rtl/``.
+
+.. table:: Units
+
+   ======================  ===========================================================
+   Module                  Function
+   ======================  ===========================================================
+   ``velvetleaf_lsc``      Top level, parameter ``TILES_PER_ROW``
+   ``lsc_tap_in``          Tap input registers, transfer qualification, ``beat``
+   ``lsc_packet_rx``       Configuration packets, write bank strobes, packet faults
+   ``lsc_frame_params``    Write bank and active bank
+   ``lsc_linebuf_wr``      Raw framing, line sequence and slot, write port, overrun
+   ``lsc_linebuf_rd``      Prefetch control, issue, read ports, stage enables, tags
+   ``lsc_sram_2p``         Wrapper of one SRAM, tie-offs, read data register
+   ``lsc_window``          Slot select, line-start words, 3 x 4 window, borders
+   ``lsc_demosaic``        Bilinear interpolation of two pixels
+   ``lsc_white_balance``   Six 12 x 10 multiplies, round half up, saturate
+   ``lsc_tone_curve``      Knot selection and interpolation of six channels
+   ``lsc_compare``         Main framing, differences, tolerance and gross tests
+   ``lsc_tile_accum``      Working set, *T* tile sets, tile records
+   ``lsc_fault_ctrl``      Leaky bucket, fault causes, ``fault``
+   ``lsc_report``          Frame records, status FIFO, stream output
+   ``lsc_clock_gate``      Wrapper of ``sg13g2_slgcp_1``
+   ``lsc_reset_sync``      Two-stage reset synchronizer with test bypass
+   ======================  ===========================================================
+
+4.2 Prefetch pipe
+-----------------
+
+The shadow pipe is a prefetch pipe. It holds the results for the next main
+beats, so that the result for a beat is already at the head of the pipe when
+the beat arrives. It has ten register stages. Each stage holds one *position*
+(a line and word of the frame being checked) or is empty.
+
+.. table:: Prefetch pipe stages
+
+   =====  ==========================  ====================================================
+   Stage  Unit                        Registers
+   =====  ==========================  ====================================================
+   R0     ``lsc_linebuf_rd``          Issue: position, read address, slot select
+   R1     ``lsc_sram_2p``             SRAM read data (inside the macro), side information
+   R2     ``lsc_sram_2p``             Read data registers at the macro pins
+   R3     ``lsc_window``              3 x 4 window of 12-bit pixels
+   R4     ``lsc_demosaic``            Two RGB pixels, 12 bits
+   R5     ``lsc_white_balance``       Products
+   R6     ``lsc_white_balance``       Balanced, saturated channels
+   R7     ``lsc_tone_curve``          Selected knots and fractions
+   R8     ``lsc_tone_curve``          Weighted knots
+   R9     ``lsc_tone_curve``          Head: two 10-bit RGB results
+   =====  ==========================  ====================================================
+
+Stage *i* loads from stage *i* − 1 when its enable ``advance[i]`` is high:
+
+   ``advance[i]`` = ``beat`` OR (some stage from *i* to R9 is empty)
+
+``beat`` is the registered main transfer of an armed main frame. When the
+pipe is full, a stall (``beat`` low) therefore freezes every stage, every SRAM
+read port and the accumulators in the cycle after the valid is registered.
+When a stage is empty, the stages upstream of it move on without a beat, so
+that an empty position is squeezed out as soon as the issue stage can supply
+a new one. These are the only moves without a beat. An empty head at a
+``beat`` is the underrun fault. A position whose raw words are not written
+yet is never issued, so a main pipe whose latency is short of a line plus the
+horizontal blanking leaves the prefetch pipe partly empty at each line end,
+and it refills as the raw words of the next line arrive.
+
+The issue stage issues the positions of a frame in raster order, at most one
+a cycle. A position of line *y* and word *w* is issued when the raw words of
+line min(*y* + 1, *H* − 1), word min(*w* + 1, *W*\ :sub:`d` − 1) have been
+written in an earlier cycle. It reads word min(*w* + 1, *W*\ :sub:`d` − 1) of
+lines max(*y* − 1, 0), *y* and min(*y* + 1, *H* − 1), so only the macros of
+those slots are enabled (``B_MEN`` = ``B_REN`` = ``advance[1]`` AND the slot's
+registered select AND a valid issue). The window keeps the two words read
+before, and takes word 0 of each line from line-start registers that the
+raw writer loads with word 0 of every line. So each position needs exactly
+one read, and lines follow each other with no extra cycle.
+
+Rule 1 of the interface specification follows from the stage count. A raw
+transfer in cycle *t* is registered at the pins at the end of *t*, loads the
+write register at the macro at the end of *t* + 1 (the written-word pointer
+moves at the same edge), and is written at the end of *t* + 2. The position
+that needs it is issued into R0 at the end of *t* + 2, read at the end of
+*t* + 3 and reaches R9 at the end of *t* + 11. A main transfer in cycle
+*t*\ :sub:`m` is compared in cycle *t*\ :sub:`m` + 1, so *t*\ :sub:`m` ≥ *t* + 11.
+
+4.3 Line buffers
+----------------
+
+Each SRAM holds one raw line as a *slot*. A word holds the pixels 2\ *w* and
+2\ *w* + 1 in [23:0] and a tag in [31:24]: the raw frame parity in [31] and
+the low seven bits of the line number in [30:24]. Port A writes on armed raw
+beats. Port B reads for the prefetch pipe.
+
+The six slots form a ring. A raw line sequence number, counted over all armed
+lines without reset at frame boundaries, selects the slot (sequence modulo 6),
+so a new frame never overwrites the last lines of the previous one. The tag
+of every word read is checked against the expected frame parity and line
+number in stage R2, and the line-start words likewise.
+
+The raw writer raises the overrun fault, and does not write, when an armed raw
+beat of line sequence *s* finds that the oldest position not yet read lies on
+line sequence *s* − 5 or earlier (it would overwrite line *s* − 6, which that
+position still needs as its line above, or below at the top border). When the
+shadow pipe has read every position of its frame, the oldest position not yet
+read is line 0 of the next raw frame. A position is read only after the cycle
+in which its words were written, so port A and port B of one macro never meet
+on one address in the same cycle, which matters because the macro has no
+conflict handling. An assertion in ``lsc_sram_2p`` states it.
+
+4.4 Frame start and priming
+---------------------------
+
+At a raw frame start the raw writer takes the frame's width and height from the
+write bank and records the line sequence of line 0. The shadow pipe copies the
+write bank into the active bank as stated in the interface specification,
+section 6.3, and then issues the positions of the new frame. The pipe is empty
+at that point, so every stage moves until the first position reaches the
+head. After a last main transfer in cycle *t*, the frame-done flag is
+registered at the end of *t* + 1 and the copy takes place at the end of
+*t* + 2. Line 0, word 0 enters R0 at the end of *t* + 3 and R9 at the end of
+*t* + 12, so the first main transfer of the next frame may take place in
+cycle *t* + 12, which is rule 2. The frame parameters of the active bank broadcast to both pixel
+lanes and to the compare stage. They change only at the copy, when the pipe is
+empty, and are timed as single-cycle paths without exceptions.
+
+4.5 Compare and accumulate
+--------------------------
+
+A main transfer in cycle *t* is registered at the end of *t*. In cycle *t* + 1,
+with ``beat`` high, ``lsc_compare`` forms the twelve differences against the
+head and registers them with the tolerance and gross flags. In cycle *t* + 2
+``lsc_tile_accum`` updates the working set of the current tile, and
+``lsc_fault_ctrl`` updates the bucket and the fault causes. ``fault`` is a
+register set at the end of *t* + 2, so a gross fault is seen at the pin in
+cycle *t* + 3.
+
+The working set holds the counts and maximum of the current tile. At the last
+beat of a tile column it is written back to that tile's set, or, on the last
+line of a tile row, offered as a record and the set cleared. The next tile's
+set is loaded into the working set from a register that is refreshed every
+cycle from the *T* sets, so the update never reads *T* ways in one cycle.
+
+4.6 Status path
+---------------
+
+``lsc_report`` receives tile records from ``lsc_tile_accum`` and makes the
+frame record at each frame end. Records enter a FIFO of 2\ *T* + 2 words one
+word per cycle. ``sts_tdata``, ``sts_tvalid`` and ``sts_tlast`` are driven
+from registers.
+
+4.7 Size
+--------
+
+The table below gives the estimates for the trial synthesis. The trial sets
+``TILES_PER_ROW`` to the allowed value (20, 24, 30, 32 or 40, which divide the
+1920-pixel line into tiles of even width) that comes nearest 31,000 placed
+cells. Tile width and height stay frame parameters, so that the testbench
+runs reduced frames.
+
+.. table:: Size estimate at T = 30
+
+   ========================  ============  =============
+   Unit                      Flops         Cells placed
+   ========================  ============  =============
+   Taps, packets             230           1,100
+   Frame parameters          1,000         2,500
+   Line-buffer control       300           1,800
+   Window, line starts       400           1,600
+   Demosaic, balance, tone   800           10,600
+   Compare, bucket           200           1,800
+   Tile sets                 1,300         5,500
+   Status FIFO               2,100         4,000
+   Tree, scan, ties          –             7,000
+   ========================  ============  =============
+
+5 Clocks, resets and modes
+==========================
+
+``clk`` clocks every register and both ports of every SRAM. Every register
+that must freeze on a stall sits behind a gate from ``lsc_clock_gate``
+(``sg13g2_slgcp_1``, test enable on ``scan_en``). The SRAM clocks are not
+gated. The reset asserts asynchronously and is released by ``lsc_reset_sync``.
+The modes are ``func`` (8.978 ns, ``scan_en`` and ``test_mode`` low) and
+``shift`` (40 ns, both high).
+
+6 Floorplan
+===========
+
+The core is a rectangle 1.6 times as high as it is wide, with the long edge on
+the west. Its area is set by 52% starting utilization, counted as the
+synthesized standard-cell area plus the SRAM area over the core area.
+
+The SRAMs form an L along the south and east edges. Two macros stand side by
+side on the south edge, flush with the east edge and mirrored so that their
+pins face north into an 80 um channel. Four stand above that channel in a
+column flush with the east edge, as two back-to-back pairs whose pin rows face
+one 160 um channel each, opening westward to the logic. The read data
+registers, the write registers and the tie cells sit in the channels. Raw-side
+units are placed low in the logic region near the raw tap pins, the prefetch
+pipe in the middle beside the column, and compare, accumulators and report in
+the north near the main tap pins and the north edge.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
+stripes and TopMetal1 stripes. Metal5 stripes cross the SRAMs' Metal4 supply
+pins. TopMetal1 carries the block's supply pins, and TopMetal2 stays with the
+chip.
