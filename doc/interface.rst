@@ -180,7 +180,8 @@ The parameters are double-buffered in a *write bank* and an *active bank*.
 * After reset the receiver is not yet synchronized. It treats the first
   configuration beat that it sees as the first beat of a packet. Until one
   packet of exactly 47 beats has ended, a shorter packet is discarded without
-  a fault. A packet of more than 47 beats always raises the packet fault.
+  a fault. A packet of more than 47 beats always raises the packet fault, on
+  its 48th beat.
 
 5.3 Register map
 ----------------
@@ -195,8 +196,8 @@ a complete packet, and are given for completeness. *T* is the parameter
    ======  ================  ====  ===============  =======================================
    Beat    Name              Bits  Reset            Meaning
    ======  ================  ====  ===============  =======================================
-   0       ``width``         12    1920             Frame width in pixels, even, 16 to 1920
-   1       ``height``        11    1080             Frame height in lines, 4 to 2047
+   0       ``width``         12    1920             Frame width in pixels, even, 32 to 1920
+   1       ``height``        11    1080             Frame height in lines, 8 to 2047
    2       ``tile_width``    12    1920 / T         Tile width in pixels, even, at least 8
    3       ``tile_height``   11    64               Tile height in lines, at least 2
    4       ``gain_r``        10    256              R gain, unsigned 2.8
@@ -379,9 +380,10 @@ registered OR of the bits. The bits are reported in every frame record.
    8    Status overflow      A record is dropped because the FIFO is full
    ===  ===================  ======================================================================
 
-After a cause other than gross or bucket has been raised, the status records
-that follow are not specified, but ``fault`` stays high and the cause bits are
-kept. After a gross or bucket fault, checking and reporting go on as before.
+After one of the causes 2 to 7 has been raised, the status records that
+follow are not specified, but ``fault`` stays high and the cause bits are
+kept. After a gross, bucket or status overflow fault, checking and reporting
+go on as before.
 
 9 Shared resources
 ==================

@@ -1,0 +1,79 @@
+.. ======================================================================
+.. integration.rst
+.. Notes for the chip integrator
+.. ======================================================================
+
+==================================
+Velvetleaf-LSC integration notes
+==================================
+
+1 Block
+=======
+
+Velvetleaf-LSC is a hard block with one clock and one reset. It observes the
+raw tap and the main-output tap of the image pipe and drives a status stream
+and a level fault to the safety manager. The chip has one copy. Ports, stream
+rules and record formats are given in the interface specification.
+
+2 Hand-off views
+================
+
+The views below are built by ``make views`` from the routed database. They are
+not committed, because they are rebuilt from the repository.
+
+.. table:: Hand-off views
+
+   ===========================  ==================================================
+   View                         Contents
+   ===========================  ==================================================
+   ``velvetleaf_lsc.gds``       Routed layout, fill cells included
+   ``velvetleaf_lsc.lef``       Abstract with pins on Metal2 to Metal5 and supply
+                                pins on TopMetal1
+   ``velvetleaf_lsc.v``         Gate netlist with scan chains
+   ``velvetleaf_lsc_*.lib``     Timing views, one per corner, each written alone
+   ``velvetleaf_lsc_*.spef``    Extracted parasitics at each corner
+   ``func.sdc``, ``shift.sdc``  Constraints of both modes
+   ===========================  ==================================================
+
+3 Placement and pins
+====================
+
+The block is a rectangle 1.6 times as high as it is wide. Its west edge must
+face the main pipe, whose output pin order the tap pins follow from south to
+north (interface specification, section 2). The status stream, fault, clock,
+reset and scan pins are on the north edge and should face the safety manager
+and the chip's clock and test logic. Signals use Metal1 to Metal5 inside the
+block. TopMetal2 is free for the chip.
+
+4 Timing
+========
+
+The tap inputs carry an input delay of 3.6 ns from the adjacent main pipe,
+and the status stream and fault 4.5 ns each way to the safety manager, both
+counted from the mean clock arrival at the block's port registers. The chip
+must keep its own wires within those budgets. ``rst_n`` is asynchronous and
+is synchronized inside the block.
+
+5 Power
+=======
+
+The block's supply pins are vertical TopMetal1 stripes. The static IR drop of
+the block is computed with feed points where the chip's horizontal TopMetal2
+straps cross those stripes, assuming one strap of each rail every 150 um over
+the block. The block's share of the chip's IR-drop budget is 3% on each rail,
+and the chip-level drop adds to it.
+
+6 Items for the main pipe's owner
+=================================
+
+The block assumes the rules below of the main pipe. They must be confirmed
+before tape-out.
+
+* Demosaic replicates border pixels exactly as the design plan, section 3.1,
+  states. On a Bayer mosaic this averages a neighbour of another colour into
+  the border pixels. A main pipe that keeps the colour phase at its borders
+  would differ along every frame edge, and the block would count the
+  differences.
+* The raw tap leads the main-output tap within rules 1 to 3 of the interface
+  specification, section 4, and a complete configuration packet is sent in
+  every vertical blanking.
