@@ -26,11 +26,11 @@ module lsc_tone_curve (
     // R7 knot selection
     // ------------------------------------------------------------------
 
-    logic [9:0]        lower_knot      [6];
-    logic signed [10:0] knot_step       [6];
-    logic [6:0]        fraction        [6];
-    logic [9:0]        lower_knot_next [6];
-    logic [9:0]        upper_knot_next [6];
+    logic [9:0] lower_knot      [6];
+    logic [9:0] upper_knot      [6];
+    logic [6:0] fraction        [6];
+    logic [9:0] lower_knot_next [6];
+    logic [9:0] upper_knot_next [6];
 
     always_comb begin
         for (int i = 0; i < 6; i++) begin
@@ -58,7 +58,7 @@ module lsc_tone_curve (
     always_ff @(posedge select_clk) begin
         for (int i = 0; i < 6; i++) begin
             lower_knot[i] <= lower_knot_next[i];
-            knot_step[i]  <= $signed({1'b0, upper_knot_next[i]}) - $signed({1'b0, lower_knot_next[i]});
+            upper_knot[i] <= upper_knot_next[i];
             fraction[i]   <= balanced[i * 12 +: 7];
         end
     end
@@ -80,6 +80,14 @@ module lsc_tone_curve (
         .test_enable (scan_en),
         .gated_clk   (weight_clk)
     );
+
+    logic signed [10:0] knot_step [6];
+
+    always_comb begin
+        for (int i = 0; i < 6; i++) begin
+            knot_step[i] = $signed({1'b0, upper_knot[i]}) - $signed({1'b0, lower_knot[i]});
+        end
+    end
 
     always_ff @(posedge weight_clk) begin
         for (int i = 0; i < 6; i++) begin

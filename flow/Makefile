@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Stages of the velvetleaf_lsc flow
+# ----------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT     := $(abspath $(FLOW_DIR)/..)
+
+include $(FLOW_DIR)/config.mk
+
+BUILD  ?= build/flow
+B       = $(ROOT)/$(BUILD)
+STAMPS  = $(B)/stamps
+
+RTL_FILES := $(shell cd $(ROOT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+PYDB     = openroad -no_splash -exit -python
+
+.EXPORT_ALL_VARIABLES:
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place check-floorplan clean FORCE
+
+all: place
+
+# ======================================================================
+# Content stamps
+# ======================================================================
+
+# A stamp is rewritten only when the content it records changes, so a
+# stage reruns on new content and never on a new date alone.
+stamp = $(foreach file,$(1),$(STAMPS)/$(file).md5)
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@cd $(ROOT) && md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/%.settings: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(SETTINGS_$*),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SETTINGS_synth     = TOP TILES_PER_ROW SYNTH_ARGS ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF \
+                     SYNTH_DONT_USE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
+                     SLOW_CELL_LIB SLOW_MACRO_LIBS RTL_FILES
+SETTINGS_floorplan = PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SOUTH_CHANNEL \
+                     COLUMN_CHANNEL MACRO_HALO WEST_PIN_LAYER WEST_PIN_PITCH \
+                     NORTH_PIN_LAYER NORTH_PIN_PITCH PIN_LENGTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     TIE_SEPARATION MACRO_MASTER TECH_LEF CELL_LEF MACRO_LEFS FLOW_SDC
+SETTINGS_scan      = SCAN_ENABLE_PORT RESET_PORT
+SETTINGS_pdn       = RAIL_WIDTH METAL5_WIDTH METAL5_PITCH TOPMETAL1_WIDTH TOPMETAL1_PITCH
+SETTINGS_place     = PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_PORT \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_SDC DONT_USE_CELLS MACRO_MASTER \
+                     BEAT_REGISTERS ADVANCE_NETS
+
+COMMON   = $(call stamp,flow/load.tcl) $(STAMPS)/common.settings
+SETTINGS_common = THREADS SLOW_CELL_LIB FAST_CELL_LIB SLOW_MACRO_LIBS FAST_MACRO_LIBS RC_SETTINGS
+SDC      = $(call stamp,$(FLOW_SDC))
+
+# ======================================================================
+# Stages
+# ======================================================================
+
+SYNTH_V       = $(B)/synth/$(TOP).v
+FLOORPLAN_ODB = $(B)/floorplan/$(TOP).odb
+SCAN_ODB      = $(B)/scan/$(TOP).odb
+PDN_ODB       = $(B)/pdn/$(TOP).odb
+PLACE_ODB     = $(B)/place/$(TOP).odb
+
+synth:     $(SYNTH_V)
+floorplan: $(FLOORPLAN_ODB)
+scan:      $(SCAN_ODB)
+pdn:       $(PDN_ODB)
+place:     $(PLACE_ODB)
+
+$(call stamp,$(BUILD)/synth/$(TOP).v):         $(SYNTH_V)
+$(call stamp,$(BUILD)/floorplan/$(TOP).odb):   $(FLOORPLAN_ODB)
+$(call stamp,$(BUILD)/scan/$(TOP).odb):        $(SCAN_ODB)
+$(call stamp,$(BUILD)/pdn/$(TOP).odb):         $(PDN_ODB)
+
+$(SYNTH_V): $(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/synth_report.py) \
+            $(STAMPS)/synth.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+	cd $(ROOT) && python3 flow/synth_report.py $(BUILD)/synth/stat.json $(SLOW_CELL_LIB) \
+	    > $(BUILD)/synth/cells.rpt
+	@cat $(B)/synth/cells.rpt
+
+$(FLOORPLAN_ODB): $(call stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/place_macros.py \
+                  flow/place_pins.py) $(SDC) $(COMMON) $(STAMPS)/floorplan.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && SYNTH_NETLIST=$(BUILD)/synth/$(TOP).v STAGE_OUTPUT=$(BUILD)/floorplan/outline.odb \
+	    $(OPENROAD) -log $(BUILD)/floorplan/outline.log flow/floorplan.tcl
+	cd $(ROOT) && $(PYDB) flow/place_macros.py $(BUILD)/floorplan/outline.odb \
+	    $(BUILD)/floorplan/macros.odb > $(BUILD)/floorplan/macros.log
+	cd $(ROOT) && $(PYDB) flow/place_pins.py $(BUILD)/floorplan/macros.odb $@ > $(BUILD)/floorplan/pins.log
+	@grep -h '^place_' $(B)/floorplan/macros.log $(B)/floorplan/pins.log
+
+$(SCAN_ODB): $(call stamp,$(BUILD)/floorplan/$(TOP).odb flow/scan_replace.py) $(STAMPS)/scan.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && $(PYDB) flow/scan_replace.py $(BUILD)/floorplan/$(TOP).odb $@ > $(BUILD)/scan/scan.log
+	@grep -h '^scan_' $(B)/scan/scan.log
+
+$(PDN_ODB): $(call stamp,$(BUILD)/scan/$(TOP).odb flow/pdn.tcl) $(COMMON) $(STAMPS)/pdn.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/scan/$(TOP).odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) -log $(BUILD)/pdn/pdn.log flow/pdn.tcl
+
+$(PLACE_ODB): $(call stamp,$(BUILD)/pdn/$(TOP).odb flow/global_place.tcl flow/place_pin_registers.py \
+              flow/stitch_scan.py \
+              flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(COMMON) $(STAMPS)/place.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/pdn/$(TOP).odb STAGE_OUTPUT=$(BUILD)/place/global.odb \
+	    $(OPENROAD) -log $(BUILD)/place/global.log flow/global_place.tcl
+	cd $(ROOT) && $(PYDB) flow/place_pin_registers.py $(BUILD)/place/global.odb \
+	    $(BUILD)/place/registers.odb > $(BUILD)/place/registers.log
+	cd $(ROOT) && $(PYDB) flow/stitch_scan.py $(BUILD)/place/registers.odb $(BUILD)/place/stitched.odb \
+	    > $(BUILD)/place/stitch.log
+	@grep -h '^place_pin_registers\|^stitch_' $(B)/place/registers.log $(B)/place/stitch.log
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/place/stitched.odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/place \
+	    $(OPENROAD) -log $(BUILD)/place/detail.log flow/detail_place.tcl
+	@cat $(B)/place/summary.rpt
+
+check-floorplan: $(PLACE_ODB)
+	cd $(ROOT) && openroad -no_splash -exit -python scripts/check_floorplan.py \
+	    --floorplan $(BUILD)/floorplan/$(TOP).odb --placed $(PLACE_ODB)
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Flow settings by stage
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Design and kit
+# ======================================================================
+
+TOP                    =  velvetleaf_lsc
+DESIGN_JSON            ?= design.json
+THREADS                ?= 8
+
+PLATFORM_DIR           =  $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR               =  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACRO_MASTER           =  RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+TECH_LEF               =  $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF               =  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS             =  $(SRAM_DIR)/lef/$(MACRO_MASTER).lef
+SLOW_CELL_LIB          =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_CELL_LIB          =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SLOW_MACRO_LIBS        =  $(SRAM_DIR)/lib/$(MACRO_MASTER)_slow_1p08V_125C.lib
+FAST_MACRO_LIBS        =  $(SRAM_DIR)/lib/$(MACRO_MASTER)_fast_1p32V_m55C.lib
+RC_SETTINGS            =  $(PLATFORM_DIR)/setRC.tcl
+
+# The flow times one SDC with scan_en and test_mode free, so that shift
+# paths get hold repair too.
+FLOW_SDC               =  constraints/velvetleaf_lsc.sdc
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+TILES_PER_ROW          ?=
+SYNTH_ARGS             =  -booth
+ABC_SCRIPT             =  flow/abc.script
+ABC_PERIOD_PS          =  8978
+ABC_DRIVER_CELL        =  sg13g2_buf_4
+ABC_LOAD_FF            =  6.0
+DONT_USE_CELLS         =  sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Delay cells are kept for hold repair, not for ABC's fanout buffering
+SYNTH_DONT_USE         =  $(DONT_USE_CELLS) sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+TIEHI_CELL_AND_PORT    =  sg13g2_tiehi L_HI
+TIELO_CELL_AND_PORT    =  sg13g2_tielo L_LO
+MIN_BUF_CELL_AND_PORTS =  sg13g2_buf_1 A X
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+PLACE_SITE             =  CoreSite
+CORE_UTILIZATION       =  0.52
+CORE_ASPECT            =  1.6
+CORE_MARGIN            =  10
+SOUTH_CHANNEL          =  80
+COLUMN_CHANNEL         =  160
+MACRO_HALO             =  5
+WEST_PIN_LAYER         =  Metal3
+WEST_PIN_PITCH         =  1.68
+NORTH_PIN_LAYER        =  Metal4
+NORTH_PIN_PITCH        =  1.92
+PIN_LENGTH             =  1.0
+MIN_ROUTING_LAYER      =  Metal2
+MAX_ROUTING_LAYER      =  Metal5
+TIE_SEPARATION         =  0
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+SCAN_CHAINS            =  8
+SCAN_ENABLE_PORT       =  scan_en
+RESET_PORT             =  rst_n
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+RAIL_WIDTH             =  0.44
+METAL5_WIDTH           =  2.2
+METAL5_PITCH           =  37.8
+TOPMETAL1_WIDTH        =  2.2
+TOPMETAL1_PITCH        =  75.6
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+PLACE_DENSITY          =  0.60
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+BEAT_REGISTERS         =  beat_reg
+ADVANCE_NETS           =  *advance*

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------
+# stitch_scan.py
+# Scan chains stitched in placement order
+# ----------------------------------------------------------------------
+
+import os
+import sys
+
+import odb
+
+source, target = sys.argv[1:3]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+chains = int(os.environ["SCAN_CHAINS"])
+enable = block.findBTerm(os.environ["SCAN_ENABLE_PORT"]).getNet()
+
+flops = [inst for inst in block.getInsts()
+         if inst.findITerm("SCD") is not None and inst.findITerm("SCE").getNet() == enable]
+if len(flops) < chains:
+    sys.exit(f"stitch_scan: only {len(flops)} scan flops")
+
+# ======================================================================
+# Order
+# ======================================================================
+
+# Flops are taken in horizontal bands from the north edge, where the scan
+# pins are, snaking east and west, and the order is cut into equal chains.
+bands = 8 * chains
+flops.sort(key=lambda inst: -inst.getLocation()[1])
+per_band = -(-len(flops) // bands)
+order = []
+for band in range(bands):
+    members = sorted(flops[band * per_band:(band + 1) * per_band],
+                     key=lambda inst: inst.getLocation()[0], reverse=band % 2 == 1)
+    order.extend(members)
+
+# ======================================================================
+# Stitch
+# ======================================================================
+
+
+def output_net(inst):
+    return inst.findITerm("Q").getNet()
+
+
+length = -(-len(order) // chains)
+for chain in range(chains):
+    members = order[chain * length:(chain + 1) * length]
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    scan_out = block.findBTerm(f"scan_out[{chain}]")
+
+    previous = scan_in.getNet()
+    for inst in members:
+        inst.findITerm("SCD").connect(previous)
+        previous = output_net(inst)
+
+    # scan_out leaves its tie cell and joins the last flop's output
+    old = scan_out.getNet()
+    scan_out.disconnect()
+    if old is not None:
+        for iterm in list(old.getITerms()):
+            if iterm.getMTerm().getSigType() != "POWER" and iterm.isOutputSignal():
+                odb.dbInst_destroy(iterm.getInst())
+        if not list(old.getITerms()) and not list(old.getBTerms()):
+            odb.dbNet_destroy(old)
+    scan_out.connect(previous)
+    print(f"stitch_scan: chain {chain} {len(members):5d} flops, "
+          f"{members[0].getName()} to {members[-1].getName()}")
+
+odb.write_db(db, target)

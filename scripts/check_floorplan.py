@@ -1,0 +1,331 @@
+# ----------------------------------------------------------------------
+# check_floorplan.py
+# Floorplan, pin, layer and scan targets of the block
+# ----------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+# ======================================================================
+# Targets
+# ======================================================================
+
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.005
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+SOUTH_CHANNEL = 80.0
+COLUMN_CHANNEL = 160.0
+TOP_SIGNAL_LAYER = "Metal5"
+PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
+SCAN_CHAINS = 8
+MACRO_MASTER = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+WEST_RAW = ["raw_tvalid", "raw_tready", "raw_tuser[0]", "raw_tuser[1]", "raw_tlast"] + \
+    [f"raw_tdata[{bit}]" for bit in range(24)]
+WEST_MAIN = ["main_tvalid", "main_tready", "main_tuser", "main_tlast"] + \
+    [f"main_tdata[{bit}]" for bit in range(60)]
+NORTH = ["clk", "rst_n", "test_mode", "scan_en"] + \
+    [f"scan_in[{bit}]" for bit in range(7, -1, -1)] + \
+    [f"scan_out[{bit}]" for bit in range(7, -1, -1)] + \
+    ["sts_tready", "sts_tvalid", "sts_tlast"] + \
+    [f"sts_tdata[{bit}]" for bit in range(31, -1, -1)] + ["fault"]
+
+failures = []
+
+
+def check(condition, message):
+    print(f"{'pass' if condition else 'FAIL'}  {message}")
+    if not condition:
+        failures.append(message)
+
+
+# ======================================================================
+# Inputs
+# ======================================================================
+
+
+def read_settings(path):
+    settings = dict(os.environ)
+    for line in open(path):
+        match = re.match(r"^\s*([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+
+    def expand(text):
+        return re.sub(r"\$\((\w+)\)", lambda found: expand(settings.get(found.group(1), "")), text)
+
+    return {name: expand(value) for name, value in settings.items()}
+
+
+def load(path, settings, keep):
+    tech = Tech()
+    design = Design(tech)
+    if path.endswith(".def"):
+        for lef in [settings["TECH_LEF"], settings["CELL_LEF"]] + settings["MACRO_LEFS"].split():
+            tech.readLef(lef)
+        design.readDef(path)
+    else:
+        design.readDb(path)
+    keep.append((tech, design))
+    return design.getBlock()
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--placed", required=True, help="placed database (.odb) or DEF")
+parser.add_argument("--floorplan", required=True, help="floorplan database (.odb) or DEF")
+parser.add_argument("--config", default="flow/config.mk")
+args = parser.parse_args()
+
+settings = read_settings(args.config)
+keep = []
+floorplan = load(args.floorplan, settings, keep)
+block = load(args.placed, settings, keep)
+dbu = block.getDbUnitsPerMicron()
+tech = block.getTech()
+
+# ======================================================================
+# Flow settings
+# ======================================================================
+
+check(abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION) < 1e-9,
+      f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']} (target {UTILIZATION})")
+check(abs(float(settings["CORE_ASPECT"]) - ASPECT) < 1e-9,
+      f"CORE_ASPECT is {settings['CORE_ASPECT']} (target {ASPECT})")
+check(float(settings["SOUTH_CHANNEL"]) >= SOUTH_CHANNEL,
+      f"SOUTH_CHANNEL is {settings['SOUTH_CHANNEL']} um (at least {SOUTH_CHANNEL:.0f})")
+check(float(settings["COLUMN_CHANNEL"]) >= COLUMN_CHANNEL,
+      f"COLUMN_CHANNEL is {settings['COLUMN_CHANNEL']} um (at least {COLUMN_CHANNEL:.0f})")
+check(settings["MAX_ROUTING_LAYER"] == TOP_SIGNAL_LAYER,
+      f"MAX_ROUTING_LAYER is {settings['MAX_ROUTING_LAYER']} (target {TOP_SIGNAL_LAYER})")
+for name in ("WEST_PIN_LAYER", "NORTH_PIN_LAYER"):
+    check(settings[name] in PIN_LAYERS, f"{name} is {settings[name]} (Metal2 to Metal5)")
+check(int(settings["SCAN_CHAINS"]) == SCAN_CHAINS,
+      f"SCAN_CHAINS is {settings['SCAN_CHAINS']} (target {SCAN_CHAINS})")
+
+# ======================================================================
+# Outline and utilization
+# ======================================================================
+
+
+def area(inst):
+    master = inst.getMaster()
+    return master.getWidth() * master.getHeight()
+
+
+core = floorplan.getCoreArea()
+core_area = core.dx() * core.dy()
+used = sum(area(inst) for inst in floorplan.getInsts())
+utilization = used / core_area
+check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+      f"utilization at floorplan {100 * utilization:.2f} % (target {100 * UTILIZATION:.0f} %)")
+
+core = block.getCoreArea()
+aspect = core.dy() / core.dx()
+check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE and core.dy() > core.dx(),
+      f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, height/width {aspect:.4f} "
+      f"(target {ASPECT}, long edge west)")
+fp_core = floorplan.getCoreArea()
+check((fp_core.xMin(), fp_core.yMin(), fp_core.xMax(), fp_core.yMax()) ==
+      (core.xMin(), core.yMin(), core.xMax(), core.yMax()),
+      "placed core equals the floorplan's")
+
+# ======================================================================
+# SRAM L
+# ======================================================================
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO_MASTER]
+check(len(macros) == 6, f"{len(macros)} {MACRO_MASTER} macros (target 6)")
+
+
+def outline(inst):
+    box = inst.getBBox()
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def pin_side(inst):
+    # Side of the macro on which its signal pins lie, by their placed shapes
+    left, bottom, right, top = outline(inst)
+    heights = [iterm.getBBox().yMin() for iterm in inst.getITerms()
+               if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getName().startswith("B_DOUT")]
+    middle = sum(heights) / len(heights)
+    return "N" if middle > (bottom + top) / 2 else "S"
+
+
+if len(macros) == 6:
+    width = macros[0].getMaster().getWidth()
+    height = macros[0].getMaster().getHeight()
+    south = sorted((inst for inst in macros if inst.getBBox().yMin() == core.yMin()),
+                   key=lambda inst: inst.getBBox().xMin())
+    column = sorted((inst for inst in macros if inst not in south),
+                    key=lambda inst: inst.getBBox().yMin())
+    check(len(south) == 2, f"{len(south)} macros on the south edge (target 2)")
+    if len(south) == 2:
+        check(outline(south[1])[2] == core.xMax() and outline(south[0])[2] == outline(south[1])[0],
+              "south macros side by side, flush with the east edge")
+        for inst in south:
+            check(pin_side(inst) == "N" and inst.getOrient() == "MX",
+                  f"{inst.getName()} {inst.getOrient()} with pins {pin_side(inst)} (target MX, pins north)")
+    check(len(column) == 4 and all(outline(inst)[2] == core.xMax() for inst in column),
+          "four macros in a column flush with the east edge")
+    if len(column) == 4 and len(south) == 2:
+        south_top = outline(south[0])[3]
+        gaps = [outline(column[0])[1] - south_top] + \
+            [outline(upper)[1] - outline(lower)[3] for lower, upper in zip(column, column[1:])]
+        check(gaps[0] >= SOUTH_CHANNEL * dbu - 1,
+              f"channel above the south row {gaps[0] / dbu:.2f} um (at least {SOUTH_CHANNEL:.0f})")
+        check(gaps[1] >= COLUMN_CHANNEL * dbu - 1 and gaps[3] >= COLUMN_CHANNEL * dbu - 1,
+              f"pair channels {gaps[1] / dbu:.2f} and {gaps[3] / dbu:.2f} um (at least {COLUMN_CHANNEL:.0f})")
+        check(gaps[2] == 0, f"pairs back to back, gap {gaps[2] / dbu:.2f} um")
+        for inst, orient, side in zip(column, ["MX", "R0", "MX", "R0"], "NSNS"):
+            check(inst.getOrient() == orient and pin_side(inst) == side,
+                  f"{inst.getName()} {inst.getOrient()} with pins {pin_side(inst)} "
+                  f"(target {orient}, pins {'north' if side == 'N' else 'south'})")
+        check(all(inst.getPlacementStatus() in ("FIRM", "LOCKED") for inst in macros), "macros fixed")
+
+        # ==============================================================
+        # Keep-outs and channels
+        # ==============================================================
+
+        hard = [blockage for blockage in block.getBlockages() if not blockage.isSoft()]
+        soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+        west_edges = [inst for inst in column + south[:1]]
+        for inst in west_edges:
+            left, bottom, right, top = outline(inst)
+            found = any(box.xMax() == left and box.yMin() <= bottom + 1 and box.yMax() >= top - 1
+                        for box in (blockage.getBBox() for blockage in hard))
+            check(found, f"keep-out on the west edge of {inst.getName()}")
+        channels = [(outline(south[0])[0], south_top, core.xMax(), outline(column[0])[1]),
+                    (outline(column[0])[0], outline(column[0])[3], core.xMax(), outline(column[1])[1]),
+                    (outline(column[2])[0], outline(column[2])[3], core.xMax(), outline(column[3])[1])]
+        for rect in channels:
+            covered = any(box.xMin() <= rect[0] and box.yMin() <= rect[1] and box.xMax() >= rect[2]
+                          and box.yMax() >= rect[3]
+                          for box in (blockage.getBBox() for blockage in soft))
+            check(covered, f"channel ({rect[0] / dbu:.1f}, {rect[1] / dbu:.1f}) to "
+                           f"({rect[2] / dbu:.1f}, {rect[3] / dbu:.1f}) under a soft blockage")
+
+# ======================================================================
+# Pins and layers
+# ======================================================================
+
+die = block.getDieArea()
+pins = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    if not boxes:
+        check(False, f"pin {bterm.getName()} placed")
+        continue
+    box = boxes[0]
+    layers = {item.getTechLayer().getName() for item in boxes}
+    if box.xMin() == die.xMin():
+        edge, position = "W", (box.yMin() + box.yMax()) // 2
+    elif box.yMax() == die.yMax():
+        edge, position = "N", (box.xMin() + box.xMax()) // 2
+    else:
+        edge, position = "other", 0
+    pins[bterm.getName()] = (edge, position, layers)
+
+west = [name for name, (edge, position, layers) in sorted(pins.items(), key=lambda item: item[1][1])
+        if edge == "W"]
+north = [name for name, (edge, position, layers) in sorted(pins.items(), key=lambda item: item[1][1])
+         if edge == "N"]
+check(west == WEST_RAW + WEST_MAIN, f"west edge order, south to north ({len(west)} pins)")
+check(north == NORTH, f"north edge order, west to east ({len(north)} pins)")
+check(all(pins[name][0] in ("W", "N") for name in pins), "every signal pin on the west or north edge")
+bad_layers = sorted(name for name, (edge, position, layers) in pins.items() if not layers <= PIN_LAYERS)
+check(not bad_layers, "signal pins on Metal2 to Metal5 only" + "".join(f", {name}" for name in bad_layers[:5]))
+
+if len(macros) == 6 and west == WEST_RAW + WEST_MAIN:
+    south_top = max(outline(inst)[3] for inst in macros if outline(inst)[1] == core.yMin())
+    raw_low = min(pins[name][1] for name in WEST_RAW)
+    main_low = min(pins[name][1] for name in WEST_MAIN)
+    check(raw_low > south_top, f"raw pins start at {raw_low / dbu:.2f} um, above the south row "
+                               f"({south_top / dbu:.2f} um)")
+    middle = (core.yMin() + core.yMax()) // 2
+    check(main_low > middle, f"main pins start at {main_low / dbu:.2f} um, in the north half "
+                             f"(above {middle / dbu:.2f} um)")
+
+top_level = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+if args.placed.endswith(".def"):
+    print("note  a DEF holds no routing layer range, so MAX_ROUTING_LAYER stands for it")
+else:
+    check(0 < block.getMaxRoutingLayer() <= top_level,
+          f"signal routing up to routing level {block.getMaxRoutingLayer()} ({TOP_SIGNAL_LAYER} is {top_level})")
+routed = sum(1 for net in block.getNets()
+             if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None)
+if routed:
+    print(f"note  {routed} signal nets carry wires; their layers are not judged here")
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+
+def transparent(inst):
+    return re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()) is not None
+
+
+def scan_loads(net, seen):
+    # SCD pins and output ports reached from the net, through buffers
+    found = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isOutputSignal() or inst in seen:
+            continue
+        if iterm.getMTerm().getName() == "SCD":
+            found.append(iterm)
+        elif transparent(inst):
+            seen.add(inst)
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found.extend(scan_loads(output.getNet(), seen))
+    found.extend(net.getBTerms())
+    return found
+
+
+scan_flops = {inst for inst in block.getInsts() if inst.findITerm("SCD") is not None}
+
+
+def tied(bterm):
+    net = bterm.getNet()
+    return net is None or any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("sg13g2_tie")
+                              for iterm in net.getITerms())
+
+
+outputs = [block.findBTerm(f"scan_out[{bit}]") for bit in range(SCAN_CHAINS)]
+if all(tied(bterm) for bterm in outputs):
+    print(f"note  scan chains not stitched yet ({len(scan_flops)} scan flops)")
+else:
+    chained = set()
+    complete = 0
+    for bit in range(SCAN_CHAINS):
+        net = block.findBTerm(f"scan_in[{bit}]").getNet()
+        length = 0
+        while net is not None:
+            loads = [item for item in scan_loads(net, set())
+                     if not isinstance(item, odb.dbBTerm) or item.getName().startswith("scan_out")]
+            ends = [item for item in loads if isinstance(item, odb.dbBTerm)]
+            cells = [item for item in loads if not isinstance(item, odb.dbBTerm)]
+            if ends and ends[0].getName() == f"scan_out[{bit}]":
+                complete += 1
+                break
+            if len(cells) != 1 or cells[0].getInst() in chained:
+                break
+            chained.add(cells[0].getInst())
+            length += 1
+            net = cells[0].getInst().findITerm("Q").getNet()
+        print(f"      chain {bit}: {length} flops")
+    check(complete == SCAN_CHAINS, f"{complete} complete scan chains (target {SCAN_CHAINS})")
+    check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on the chains")
+
+print(f"check_floorplan: {'FAIL, ' + str(len(failures)) + ' item(s)' if failures else 'PASS'}")
+sys.exit(1 if failures else 0)
