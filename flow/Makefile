@@ -19,7 +19,7 @@ PYDB     = openroad -no_splash -exit -python
 
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn place check-floorplan image clean FORCE
 
 all: place
 
@@ -47,10 +47,12 @@ SETTINGS_synth     = TOP TILES_PER_ROW SYNTH_ARGS ABC_PERIOD_PS ABC_DRIVER_CELL 
 SETTINGS_floorplan = PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SOUTH_CHANNEL \
                      COLUMN_CHANNEL MACRO_HALO WEST_PIN_LAYER WEST_PIN_PITCH \
                      NORTH_PIN_LAYER NORTH_PIN_PITCH PIN_LENGTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                     TIE_SEPARATION MACRO_MASTER TECH_LEF CELL_LEF MACRO_LEFS FLOW_SDC
+                     MACRO_MASTER TECH_LEF CELL_LEF MACRO_LEFS FLOW_SDC
 SETTINGS_scan      = SCAN_ENABLE_PORT RESET_PORT
 SETTINGS_pdn       = RAIL_WIDTH METAL5_WIDTH METAL5_PITCH TOPMETAL1_WIDTH TOPMETAL1_PITCH
 SETTINGS_place     = PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_PORT \
+                     TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT TIE_SEPARATION TIE_MAX_FANOUT TIE_MAX_SPAN \
+                     SLEW_MARGIN CAP_MARGIN \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_SDC DONT_USE_CELLS MACRO_MASTER \
                      BEAT_REGISTERS ADVANCE_NETS
 
@@ -108,7 +110,7 @@ $(PDN_ODB): $(call stamp,$(BUILD)/scan/$(TOP).odb flow/pdn.tcl) $(COMMON) $(STAM
 	    $(OPENROAD) -log $(BUILD)/pdn/pdn.log flow/pdn.tcl
 
 $(PLACE_ODB): $(call stamp,$(BUILD)/pdn/$(TOP).odb flow/global_place.tcl flow/place_pin_registers.py \
-              flow/stitch_scan.py \
+              flow/stitch_scan.py flow/share_ties.py \
               flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(COMMON) $(STAMPS)/place.settings
 	@mkdir -p $(@D)
 	cd $(ROOT) && STAGE_INPUT=$(BUILD)/pdn/$(TOP).odb STAGE_OUTPUT=$(BUILD)/place/global.odb \
@@ -117,14 +119,30 @@ $(PLACE_ODB): $(call stamp,$(BUILD)/pdn/$(TOP).odb flow/global_place.tcl flow/pl
 	    $(BUILD)/place/registers.odb > $(BUILD)/place/registers.log
 	cd $(ROOT) && $(PYDB) flow/stitch_scan.py $(BUILD)/place/registers.odb $(BUILD)/place/stitched.odb \
 	    > $(BUILD)/place/stitch.log
-	@grep -h '^place_pin_registers\|^stitch_' $(B)/place/registers.log $(B)/place/stitch.log
-	cd $(ROOT) && STAGE_INPUT=$(BUILD)/place/stitched.odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/place \
+	cd $(ROOT) && $(PYDB) flow/share_ties.py $(BUILD)/place/stitched.odb $(BUILD)/place/ties.odb \
+	    > $(BUILD)/place/ties.log
+	@grep -h '^place_pin_registers\|^stitch_\|^share_ties' $(B)/place/registers.log $(B)/place/stitch.log \
+	    $(B)/place/ties.log
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/place/ties.odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/place \
 	    $(OPENROAD) -log $(BUILD)/place/detail.log flow/detail_place.tcl
 	@cat $(B)/place/summary.rpt
 
 check-floorplan: $(PLACE_ODB)
 	cd $(ROOT) && openroad -no_splash -exit -python scripts/check_floorplan.py \
 	    --floorplan $(BUILD)/floorplan/$(TOP).odb --placed $(PLACE_ODB)
+
+# ======================================================================
+# Layout picture
+# ======================================================================
+
+# The OpenROAD GUI runs headless on Qt's offscreen platform
+LAYOUT_IMAGE = doc/layout_placed.png
+IMAGE_WIDTH  = 480
+
+image: $(PLACE_ODB) $(FLOW_DIR)/layout_image.tcl
+	cd $(ROOT) && IMAGE_INPUT=$(PLACE_ODB) IMAGE_OUTPUT=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/place/image.log \
+	    flow/layout_image.tcl
 
 clean:
 	rm -rf $(B)

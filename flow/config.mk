@@ -64,7 +64,6 @@ NORTH_PIN_PITCH        =  1.92
 PIN_LENGTH             =  1.0
 MIN_ROUTING_LAYER      =  Metal2
 MAX_ROUTING_LAYER      =  Metal5
-TIE_SEPARATION         =  0
 
 # ======================================================================
 # Scan
@@ -89,6 +88,16 @@ TOPMETAL1_PITCH        =  75.6
 # ======================================================================
 
 PLACE_DENSITY          =  0.60
+
+# One tie for each load during global placement, then shared by up to
+# eight loads within a half-perimeter of TIE_MAX_SPAN um
+TIE_SEPARATION         =  0
+TIE_MAX_FANOUT         =  8
+TIE_MAX_SPAN           =  100
+
+# Percent of the kit's slew and capacitance limits kept free by repair
+SLEW_MARGIN            =  20
+CAP_MARGIN             =  20
 
 # ======================================================================
 # Reports

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # floorplan.tcl
-# Tie cells, core outline, rows and routing tracks
+# Core outline, rows and routing tracks
 # ----------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
@@ -15,18 +15,9 @@ link_design $::env(TOP)
 read_sdc $::env(FLOW_SDC)
 
 # ABC's fanout buffers go, so that repair after placement buffers with
-# real wire lengths.
+# real wire lengths. Synthesis leaves one tie cell of each kind, which
+# placement shares out, so the core is not sized on a tie for every load.
 remove_buffers
-
-# ======================================================================
-# Tie cells
-# ======================================================================
-
-# One tie cell for each load, so that every tie is placed at its pin
-foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-    repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
-}
 
 # ======================================================================
 # Outline

@@ -55,14 +55,15 @@ for chain in range(chains):
         inst.findITerm("SCD").connect(previous)
         previous = output_net(inst)
 
-    # scan_out leaves its tie cell and joins the last flop's output
+    # scan_out leaves its tie net and joins the last flop's output. The
+    # tie goes too once it drives nothing else.
     old = scan_out.getNet()
     scan_out.disconnect()
     if old is not None:
-        for iterm in list(old.getITerms()):
-            if iterm.getMTerm().getSigType() != "POWER" and iterm.isOutputSignal():
+        drivers = [iterm for iterm in old.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) == len(list(old.getITerms())) and not list(old.getBTerms()):
+            for iterm in drivers:
                 odb.dbInst_destroy(iterm.getInst())
-        if not list(old.getITerms()) and not list(old.getBTerms()):
             odb.dbNet_destroy(old)
     scan_out.connect(previous)
     print(f"stitch_scan: chain {chain} {len(members):5d} flops, "

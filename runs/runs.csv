@@ -1,0 +1,8 @@
+run,stage,tiles_per_row,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,utilization_pct,commit
+synth-t20,synth,20,n/a,n/a,n/a,n/a,n/a,33149,51.96,uncommitted
+synth-t30,synth,30,n/a,n/a,n/a,n/a,n/a,35025,52.00,uncommitted
+synth-t40,synth,40,n/a,n/a,n/a,n/a,n/a,37225,51.98,uncommitted
+place-t30,place,30,-0.148,-0.327,-0.673,n/a,n/a,38411,54.99,uncommitted
+place-t20-a,place,20,-0.042,-0.064,-0.673,n/a,n/a,37082,54.55,uncommitted
+place-t20-b,place,20,0.072,0.000,-0.673,n/a,n/a,33252,54.73,uncommitted
+place-t20-c,place,20,0.072,0.000,-0.673,n/a,n/a,33410,54.76,uncommitted
