@@ -24,11 +24,14 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "velvetleaf_lsc_tb",
-    "files": ["tb/velvetleaf_lsc_tb.sv"],
+    "files": ["tb/lsc_tb_pkg.sv", "tb/lsc_tb_main_pipe.sv", "tb/lsc_tb_scoreboard.sv",
+              "tb/velvetleaf_lsc_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/vectors"],
     "seconds": 40,
-    "plusargs": ["+test=clean"]
+    "plusargs": ["+test=clean", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=config",
+                 "+test=errors", "+test=lead", "+test=hblank", "+test=borders", "+test=reset",
+                 "+test=backpressure", "+test=workload", "+test=model"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lsc_model.py",

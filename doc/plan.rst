@@ -269,27 +269,32 @@ from registers.
 4.7 Size
 --------
 
-The table below gives the estimates for the trial synthesis. The trial sets
-``TILES_PER_ROW`` to the allowed value (20, 24, 30, 32 or 40, which divide the
-1920-pixel line into tiles of even width) that comes nearest 31,000 placed
-cells. Tile width and height stay frame parameters, so that the testbench
-runs reduced frames.
+``TILES_PER_ROW`` is one of 20, 24, 30, 32 or 40, the values that divide the
+1920-pixel line into tiles of even width, and is set to the one that comes
+nearest the planned 31,000 placed cells. Tile width and height stay frame
+parameters, so that the testbench runs reduced frames. The trial synthesis
+and placement gave the counts below (runs ``synth-t20`` to ``synth-t40`` and
+``place-t30``, ``place-t20-c`` in runs/).
 
-.. table:: Size estimate at T = 30
+.. table:: Trial counts
 
-   ========================  ============  =============
-   Unit                      Flops         Cells placed
-   ========================  ============  =============
-   Taps, packets             230           1,100
-   Frame parameters          1,000         2,500
-   Line-buffer control       300           1,800
-   Window, line starts       400           1,600
-   Demosaic, balance, tone   800           10,600
-   Compare, bucket           200           1,800
-   Tile sets                 1,300         5,500
-   Status FIFO               2,100         4,000
-   Tree, scan, ties          –             7,000
-   ========================  ============  =============
+   ====================================  ==========  ==========  ==========
+   Figure                                T = 20      T = 30      T = 40
+   ====================================  ==========  ==========  ==========
+   Synthesized logic cells (no buffers)  27,083      28,763      30,790
+   Flops                                 4,989       5,949       6,912
+   Placed cells, before the clock tree   33,410      38,411 (1)  –
+   ====================================  ==========  ==========  ==========
+
+(1) With one tie cell for each load. Shared tie cells save about 4,300 cells.
+
+Each tile column costs about 185 logic cells and 96 flops, in its tile set
+and its FIFO entry. ``TILES_PER_ROW`` = 20 is the nearest, and the count is
+still about 8% over the plan at the end of the range, so the planned size is
+corrected to about 34,000 placed cells. The overhead row of the architecture
+estimate (7,000 cells for the tree, scan, reset, ties and repair) holds at
+about 4,800 cells before the clock tree. The function is neither padded nor
+cut.
 
 5 Clocks, resets and modes
 ==========================
@@ -306,17 +311,41 @@ The modes are ``func`` (8.978 ns, ``scan_en`` and ``test_mode`` low) and
 
 The core is a rectangle 1.6 times as high as it is wide, with the long edge on
 the west. Its area is set by 52% starting utilization, counted as the
-synthesized standard-cell area plus the SRAM area over the core area.
+synthesized standard-cell area plus the SRAM area over the core area. At
+``TILES_PER_ROW`` = 20 the floorplan stage gives the outline below (run
+``place-t20-c``).
 
-The SRAMs form an L along the south and east edges. Two macros stand side by
+.. table:: Outline at T = 20
+
+   ===============================  ==========================
+   Figure                           Value
+   ===============================  ==========================
+   Die                              1587.84 x 2532.60 um
+   Core                             1567.68 x 2509.92 um
+   Core area                        3,934,751 um2
+   SRAM area, six macros            1,585,004 um2
+   Utilization at floorplan         51.94%
+   Core aspect (height / width)     1.601
+   ===============================  ==========================
+
+The SRAMs are 685.49 um wide and 385.37 um high, with every pin on one long
+edge, and form an L along the south and east edges. Two macros stand side by
 side on the south edge, flush with the east edge and mirrored so that their
 pins face north into an 80 um channel. Four stand above that channel in a
 column flush with the east edge, as two back-to-back pairs whose pin rows face
-one 160 um channel each, opening westward to the logic. The read data
-registers, the write registers and the tie cells sit in the channels. Raw-side
-units are placed low in the logic region near the raw tap pins, the prefetch
-pipe in the middle beside the column, and compare, accumulators and report in
-the north near the main tap pins and the north edge.
+one 160 um channel each, opening westward to the logic. The L is
+385.37 + 80 + 2 x (2 x 385.37 + 160) = 2,326.85 um high and 1,370.98 um wide.
+It leaves 183 um of core above the column and a 197 um strip west of the
+south row. At ``TILES_PER_ROW`` = 40 the core grows to about 2,593 um, and at
+20 it is the smallest that any allowed value gives, so the L fits every
+allowed value.
+
+The read data registers, the write registers and the tie cells of the SRAM
+inputs are placed at the macro pins in the channels, which carry soft
+blockages to keep other logic out. The logic occupies the western 882 um
+above the south row and the strip west of it. Raw tap pins are placed on the
+west edge above the south row, main tap pins in the north half, and the
+remaining pins on the north edge.
 
 Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
 stripes and TopMetal1 stripes. Metal5 stripes cross the SRAMs' Metal4 supply

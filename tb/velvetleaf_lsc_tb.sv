@@ -1,0 +1,1523 @@
+// ----------------------------------------------------------------------
+// velvetleaf_lsc_tb.sv
+// Self-checking top-level testbench of velvetleaf_lsc
+// ----------------------------------------------------------------------
+
+module velvetleaf_lsc_tb;
+
+  import lsc_tb_pkg::*;
+
+  localparam int PATTERN_RANDOM  = 0;
+  localparam int PATTERN_SKY     = 1;
+  localparam int PATTERN_EXTREME = 2;
+  localparam int PATTERN_MID     = 3;
+
+  localparam int GROSS        = 0;
+  localparam int BUCKET       = 1;
+  localparam int UNDERRUN     = 2;
+  localparam int OVERRUN      = 3;
+  localparam int RAW_FRAMING  = 5;
+  localparam int MAIN_FRAMING = 6;
+  localparam int PACKET       = 7;
+  localparam int OVERFLOW     = 8;
+
+  // ====================================================================
+  // Clock, reset and ports
+  // ====================================================================
+
+  logic        clk;
+  logic        rst_n;
+  int          cycle;
+  real         period_ns;
+
+  logic        raw_tvalid;
+  logic        raw_tready;
+  logic [23:0] raw_tdata;
+  logic [1:0]  raw_tuser;
+  logic        raw_tlast;
+  logic        main_tvalid;
+  logic        main_tready;
+  logic [59:0] main_tdata;
+  logic        main_tuser;
+  logic        main_tlast;
+  logic        sts_tvalid;
+  logic        sts_tready;
+  logic [31:0] sts_tdata;
+  logic        sts_tlast;
+  logic        fault;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  velvetleaf_lsc dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .raw_tvalid  (raw_tvalid),
+    .raw_tready  (raw_tready),
+    .raw_tdata   (raw_tdata),
+    .raw_tuser   (raw_tuser),
+    .raw_tlast   (raw_tlast),
+    .main_tvalid (main_tvalid),
+    .main_tready (main_tready),
+    .main_tdata  (main_tdata),
+    .main_tuser  (main_tuser),
+    .main_tlast  (main_tlast),
+    .sts_tvalid  (sts_tvalid),
+    .sts_tready  (sts_tready),
+    .sts_tdata   (sts_tdata),
+    .sts_tlast   (sts_tlast),
+    .fault       (fault),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  lsc_tb_main_pipe main_pipe (
+    .clk         (clk),
+    .cycle       (cycle),
+    .raw_tvalid  (raw_tvalid),
+    .raw_tready  (raw_tready),
+    .raw_tdata   (raw_tdata),
+    .raw_tuser   (raw_tuser),
+    .raw_tlast   (raw_tlast),
+    .main_tvalid (main_tvalid),
+    .main_tready (main_tready),
+    .main_tdata  (main_tdata),
+    .main_tuser  (main_tuser),
+    .main_tlast  (main_tlast)
+  );
+
+  lsc_tb_scoreboard scoreboard (
+    .clk         (clk),
+    .cycle       (cycle),
+    .rst_n       (rst_n),
+    .raw_tvalid  (raw_tvalid),
+    .raw_tready  (raw_tready),
+    .raw_tdata   (raw_tdata),
+    .raw_tuser   (raw_tuser),
+    .raw_tlast   (raw_tlast),
+    .main_tvalid (main_tvalid),
+    .main_tready (main_tready),
+    .main_tdata  (main_tdata),
+    .main_tuser  (main_tuser),
+    .main_tlast  (main_tlast),
+    .sts_tvalid  (sts_tvalid),
+    .sts_tready  (sts_tready),
+    .sts_tdata   (sts_tdata),
+    .sts_tlast   (sts_tlast),
+    .fault       (fault)
+  );
+
+  // Every stimulus changes at the falling edge, and outputs are sampled there too
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.978;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  initial begin
+    rst_n = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    raw_tvalid = 0;
+    raw_tready = 0;
+    raw_tdata = '0;
+    raw_tuser = '0;
+    raw_tlast = 0;
+  end
+
+  // ====================================================================
+  // Run control
+  // ====================================================================
+
+  string       test_name;
+  int          seed;
+  int          errors;
+  int          cycle_limit;
+  int          first_error_cycle;
+
+  initial begin
+    errors = 0;
+    cycle_limit = 200000;
+    first_error_cycle = -1;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 12)
+      $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + scoreboard.errors + main_pipe.errors;
+  endfunction
+
+  function automatic void finish_run();
+    $display("summary: %0d cycles, %0d beats and %0d records checked, %0d beats at the minimum lead",
+             cycle, scoreboard.beats_checked, scoreboard.records_checked,
+             scoreboard.exact_lead_beats);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total_errors());
+    $finish;
+  endfunction
+
+  // Watchdog, and a short tail after the first error to keep failing runs quick
+  always @(negedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail("watchdog: run did not finish");
+      finish_run();
+    end
+    if (first_error_cycle < 0 && total_errors() > 0)
+      first_error_cycle = cycle;
+    if (first_error_cycle >= 0 && cycle > first_error_cycle + 300)
+      finish_run();
+  end
+
+  // ====================================================================
+  // Random numbers
+  // ====================================================================
+
+  logic [31:0] raw_random;
+  logic [31:0] sts_random;
+
+  function automatic logic [31:0] random32();
+    raw_random = xorshift(raw_random);
+    return raw_random;
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    return random_range(raw_random, low, high);
+  endfunction
+
+  // ====================================================================
+  // Status stream ready
+  // ====================================================================
+
+  int sts_mode;          // 0 ready, 1 random, 2 held low
+  int sts_low_percent;
+
+  initial begin
+    sts_mode = 0;
+    sts_low_percent = 0;
+    sts_tready = 0;
+  end
+
+  always @(negedge clk) begin
+    sts_random = xorshift(sts_random);
+    case (sts_mode)
+      0:       sts_tready <= 1;
+      1:       sts_tready <= (sts_random % 100) >= sts_low_percent;
+      default: sts_tready <= 0;
+    endcase
+  end
+
+  // ====================================================================
+  // Reset
+  // ====================================================================
+
+  int first_cycle;
+  bit first_raw_transfer;
+  bit first_main_transfer;
+
+  initial begin
+    first_cycle = -1;
+    first_raw_transfer = 0;
+    first_main_transfer = 0;
+  end
+
+  // Called at a falling edge. The first ordinary cycle is the second after the release.
+  task automatic reset_pulse(int low_cycles);
+    rst_n <= 0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n <= 1;
+    first_cycle = cycle + 2;
+  endtask
+
+  always @(posedge clk)
+    if (cycle == first_cycle) begin
+      first_raw_transfer = raw_tvalid && raw_tready;
+      first_main_transfer = main_tvalid && main_tready;
+    end
+
+  // ====================================================================
+  // Raw source
+  // ====================================================================
+
+  int raw_stall_percent;
+  int raw_stall_max;
+  int raw_stall_style;
+  int raw_line_gap;
+  int raw_line_stall_max;
+  int raw_gate_lines;
+  int raw_frames_sent;
+  int raw_lines_sent;
+  int raw_frame_start_cycle;
+  int raw_last_cycle;
+  int raw_frame_index;
+  int raw_line_index;
+  int raw_word_index;
+  int raw_packet_beat;
+  int raw_stall_frame;
+  int raw_stall_line;
+  int raw_stall_word;
+  int raw_stall_cycles;
+  int raw_tlast_error_frame;
+  int raw_tlast_error_line;
+  int raw_config_frame;
+  int raw_config_line;
+  int raw_config_word;
+
+  function automatic void raw_defaults();
+    raw_stall_percent = 0;
+    raw_stall_max = 1;
+    raw_stall_style = 0;
+    raw_line_gap = 0;
+    raw_line_stall_max = 0;
+    raw_gate_lines = 5;
+    raw_stall_frame = -1;
+    raw_stall_line = 0;
+    raw_stall_word = 0;
+    raw_stall_cycles = 0;
+    raw_tlast_error_frame = -1;
+    raw_tlast_error_line = 0;
+    raw_config_frame = -1;
+    raw_config_line = 0;
+    raw_config_word = 0;
+  endfunction
+
+  initial begin
+    raw_defaults();
+    raw_frames_sent = 0;
+    raw_lines_sent = 0;
+    raw_frame_start_cycle = -1000;
+    raw_last_cycle = -1000;
+    raw_frame_index = -1;
+    raw_line_index = 0;
+    raw_word_index = 0;
+    raw_packet_beat = -1;
+  end
+
+  task automatic raw_idle();
+    logic [31:0] junk;
+    junk = random32();
+    raw_tvalid <= 0;
+    raw_tready <= junk[31];
+    raw_tdata  <= junk[23:0];
+    raw_tuser  <= junk[25:24];
+    raw_tlast  <= junk[26];
+    @(negedge clk);
+  endtask
+
+  // One transfer, after an optional random stall
+  task automatic raw_send(logic [23:0] data, logic [1:0] user, logic last);
+    int length;
+    bit ready_low;
+    logic [31:0] junk;
+    if (raw_stall_percent > 0 && random32() % 100 < raw_stall_percent) begin
+      length = random_between(1, raw_stall_max);
+      ready_low = (raw_stall_style == 1) || (raw_stall_style == 2 && random32() % 2 == 1);
+      repeat (length) begin
+        if (ready_low) begin
+          raw_tvalid <= 1;
+          raw_tready <= 0;
+          raw_tdata  <= data;
+          raw_tuser  <= user;
+          raw_tlast  <= last;
+          @(negedge clk);
+        end else
+          raw_idle();
+      end
+    end
+    raw_tvalid <= 1;
+    raw_tready <= 1;
+    raw_tdata  <= data;
+    raw_tuser  <= user;
+    raw_tlast  <= last;
+    raw_last_cycle = cycle;
+    @(negedge clk);
+    junk = random32();
+    raw_tvalid <= 0;
+    raw_tready <= junk[31];
+    raw_tdata  <= junk[23:0];
+    raw_tuser  <= junk[25:24];
+    raw_tlast  <= junk[26];
+  endtask
+
+  // Rule 3: the first beat of line g follows the last main beat of line g - 5
+  task automatic raw_wait_rule3(int line_number);
+    while (raw_gate_lines > 0 && main_pipe.lines_done < line_number - raw_gate_lines + 1)
+      raw_idle();
+  endtask
+
+  // A packet waits until the bank copy of the latest raw frame has certainly happened
+  task automatic raw_wait_unlock();
+    if (raw_frames_sent == 0)
+      return;
+    while (!(main_pipe.frame >= raw_frames_sent - 1 &&
+             cycle >= main_pipe.last_frame_end_cycle + 8 &&
+             cycle >= raw_frame_start_cycle + 8))
+      raw_idle();
+  endtask
+
+  task automatic send_packet(regs_t r, int beats, int pixel_at);
+    regs_t sent;
+    logic [31:0] junk;
+    sent = add_junk(r, random32());
+    raw_wait_unlock();
+    for (int k = 0; k < beats; k++) begin
+      raw_packet_beat = k;
+      if (k == pixel_at)
+        raw_send(random32() & 24'h7ff7ff, 2'b00, 1'b0);
+      junk = random32();
+      raw_send({junk[7:0], (k < PACKET_BEATS) ? sent[k] : junk[23:8]}, {1'b1, junk[31]},
+               k == beats - 1);
+    end
+    raw_packet_beat = -1;
+  endtask
+
+  function automatic logic [11:0] pixel(int pattern, int x, int y);
+    logic [31:0] value;
+    int base;
+    value = random32();
+    case (pattern)
+      PATTERN_SKY: begin
+        if (x % 2 == 0 && y % 2 == 0)
+          base = 900;
+        else if (x % 2 == 1 && y % 2 == 1)
+          base = 3000;
+        else
+          base = 1800;
+        return 12'(base + int'(value % 64) - 32);
+      end
+      PATTERN_EXTREME:
+        case (value[31:30])
+          2'd0:    return 12'd0;
+          2'd1:    return 12'd4095;
+          default: return value[11:0];
+        endcase
+      PATTERN_MID:
+        return (value[31:29] == 0) ? value[11:0] : 12'(value % 2600);
+      default:
+        return value[11:0];
+    endcase
+  endfunction
+
+  task automatic send_frame(regs_t r, int pattern);
+    int words;
+    int index;
+    logic [23:0] data;
+    logic last;
+    logic [31:0] junk;
+    words = frame_width(r) / 2;
+    index = raw_frames_sent;
+    main_pipe.params_queue.push_back(r);
+    for (int y = 0; y < frame_height(r); y++) begin
+      if (y > 0)
+        repeat (raw_line_gap) raw_idle();
+      if (raw_line_stall_max > 0)
+        repeat (random_between(0, raw_line_stall_max)) raw_idle();
+      raw_wait_rule3(raw_lines_sent);
+      for (int w = 0; w < words; w++) begin
+        if (index == raw_stall_frame && y == raw_stall_line && w == raw_stall_word)
+          repeat (raw_stall_cycles) raw_idle();
+        if (index == raw_config_frame && y == raw_config_line && w == raw_config_word) begin
+          junk = random32();
+          raw_send(junk[23:0], 2'b10, 1'b1);
+        end
+        raw_frame_index = index;
+        raw_line_index = y;
+        raw_word_index = w;
+        data = {pixel(pattern, 2 * w + 1, y), pixel(pattern, 2 * w, y)};
+        last = (w == words - 1);
+        if (index == raw_tlast_error_frame && y == raw_tlast_error_line)
+          last = (w == words - 2);
+        raw_send(data, {1'b0, y == 0 && w == 0}, last);
+        if (y == 0 && w == 0) begin
+          raw_frames_sent++;
+          raw_frame_start_cycle = raw_last_cycle;
+        end
+      end
+      raw_lines_sent++;
+    end
+  endtask
+
+  // Configuration beats without raw_tlast, with a reset pulse among them, then a packet that
+  // starts in the first cycle after the reset
+  task automatic send_configuration_run(regs_t r, int junk_beats);
+    regs_t sent;
+    sent = add_junk(r, random32());
+    for (int i = 0; i < junk_beats + PACKET_BEATS; i++) begin
+      if (i == junk_beats - 6)
+        rst_n <= 0;
+      if (i == junk_beats - 2) begin
+        rst_n <= 1;
+        first_cycle = cycle + 2;
+      end
+      if (i < junk_beats)
+        raw_send(random32() & 24'hffffff, 2'b10, 1'b0);
+      else
+        raw_send({8'h5a, sent[i - junk_beats]}, 2'b10, i - junk_beats == PACKET_BEATS - 1);
+    end
+  endtask
+
+  // ====================================================================
+  // Parameters
+  // ====================================================================
+
+  function automatic regs_t make_regs(int width, int height, int tile_w, int tile_h, int curve);
+    return random_regs(raw_random, width, height, tile_w, tile_h, curve);
+  endfunction
+
+  // ====================================================================
+  // Raw command queue
+  // ====================================================================
+
+  // Tests queue packets and frames, and one process sends them. Each sending task then has
+  // a single call site, which keeps the generated model small.
+  localparam int COMMAND_PACKET = 0;
+  localparam int COMMAND_FRAME  = 1;
+  localparam int COMMAND_RUN    = 2;
+  localparam int COMMAND_REPLAY = 3;
+
+  int    command_kind[$];
+  regs_t command_regs[$];
+  int    command_count[$];
+  int    command_extra[$];
+  bit    raw_busy;
+  int    raw_frames_queued;
+
+  initial begin
+    raw_busy = 0;
+    raw_frames_queued = 0;
+  end
+
+  function automatic void push_command(int kind, regs_t r, int count, int extra);
+    command_kind.push_back(kind);
+    command_regs.push_back(r);
+    command_count.push_back(count);
+    command_extra.push_back(extra);
+  endfunction
+
+  function automatic void packet(regs_t r, int beats = PACKET_BEATS, int pixel_at = -1);
+    push_command(COMMAND_PACKET, r, beats, pixel_at);
+  endfunction
+
+  // Returns the frame's index, by which errors are placed
+  function automatic int frame(regs_t r, int pattern);
+    push_command(COMMAND_FRAME, r, 0, pattern);
+    raw_frames_queued++;
+    return raw_frames_queued - 1;
+  endfunction
+
+  initial begin
+    int kind;
+    regs_t r;
+    int count;
+    int extra;
+    @(negedge clk);
+    forever begin
+      if (command_kind.size() == 0) begin
+        raw_busy = 0;
+        raw_idle();
+      end else begin
+        raw_busy = 1;
+        kind  = command_kind.pop_front();
+        r     = command_regs.pop_front();
+        count = command_count.pop_front();
+        extra = command_extra.pop_front();
+        case (kind)
+          COMMAND_PACKET: send_packet(r, count, extra);
+          COMMAND_FRAME:  send_frame(r, extra);
+          COMMAND_RUN:    send_configuration_run(r, count);
+          default:        replay_model();
+        endcase
+      end
+    end
+  end
+
+  // ====================================================================
+  // Phases
+  // ====================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic raw_sync();
+    while (command_kind.size() != 0 || raw_busy)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_main_done();
+    raw_sync();
+    while (main_pipe.frame < raw_frames_sent)
+      @(negedge clk);
+  endtask
+
+  // Resets the block with both taps idle and starts a fresh line count
+  task automatic new_phase(string name);
+    raw_sync();
+    $display("phase %s at cycle %0d", name, cycle);
+    raw_defaults();
+    main_pipe.flush();
+    main_pipe.lead_extra = 0;
+    main_pipe.frame_gap = GAP_CYCLES;
+    main_pipe.latency = 0;
+    main_pipe.line_gap = 0;
+    main_pipe.line_start_stall = 0;
+    main_pipe.frame_end_stall = 0;
+    main_pipe.stall_percent = 0;
+    main_pipe.short_frame = -1;
+    main_pipe.framing_frame = -1;
+    main_pipe.channel_error_frame = -1;
+    raw_lines_sent = 0;
+    sts_mode = 0;
+    reset_pulse(4);
+    wait_cycles(4);
+  endtask
+
+  // Waits for every frame and record, then checks that none is missing
+  task automatic end_phase(string name);
+    int waited;
+    wait_main_done();
+    waited = 0;
+    while (scoreboard.pending != 0 && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(30);
+    scoreboard.check_drained(name);
+  endtask
+
+  function automatic void expect_clean(string name);
+    if (scoreboard.causes != 0)
+      fail($sformatf("%s: bench predicted causes %03h on a clean stream", name, scoreboard.causes));
+    if (fault !== 1'b0)
+      fail($sformatf("%s: fault high at the end of a clean stream", name));
+  endfunction
+
+  task automatic expect_cause(string name, int cause);
+    raw_sync();
+    wait_cycles(40);
+    if (!scoreboard.causes[cause])
+      fail($sformatf("%s: the stimulus did not produce cause %0d", name, cause));
+    if (fault !== 1'b1)
+      fail($sformatf("%s: fault low after cause %0d", name, cause));
+  endtask
+
+  // ====================================================================
+  // clean: parameters change between frames, no stalls
+  // ====================================================================
+
+  task automatic test_clean();
+    regs_t r;
+    new_phase("clean");
+    main_pipe.lead_extra = 3;
+    r = make_regs(64, 8, 16, 4, 0);
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    r = make_regs(96, 12, 8, 4, 2);
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+    r = make_regs(128, 10, 24, 3, 1);
+    r[REG_GAIN] = 16'd1023;
+    packet(r);
+    void'(frame(r, PATTERN_EXTREME));
+    r = make_regs(40, 6, 10, 2, 1);
+    packet(r);
+    void'(frame(r, PATTERN_SKY));
+    end_phase("clean");
+    expect_clean("clean");
+    if (scoreboard.nonzero_tiles != 0)
+      fail("clean: tile counts not zero");
+  endtask
+
+  // ====================================================================
+  // stalls: random stalls on either tap and both
+  // ====================================================================
+
+  function automatic void stall_frames(int count);
+    regs_t r;
+    for (int i = 0; i < count; i++) begin
+      if (i % 2 == 0)
+        r = make_regs(64, 8, 16, 4, 1);
+      else
+        r = make_regs(48, 10, 12, 3, 2);
+      packet(r);
+      void'(frame(r, PATTERN_RANDOM));
+    end
+  endfunction
+
+  task automatic test_stalls();
+    regs_t r;
+    new_phase("stalls");
+    sts_mode = 1;
+    sts_low_percent = 30;
+    if (seed == 1) begin
+      raw_stall_percent = 30;
+      raw_stall_max = 6;
+      raw_stall_style = 2;
+      stall_frames(2);
+      raw_sync();
+      raw_stall_percent = 0;
+      main_pipe.stall_percent = 30;
+      main_pipe.stall_max = 8;
+      main_pipe.stall_style = 2;
+      stall_frames(2);
+      raw_sync();
+      raw_stall_percent = 25;
+      stall_frames(2);
+    end else begin
+      sts_low_percent = 45;
+      raw_stall_percent = 50;
+      raw_stall_max = 12;
+      raw_stall_style = 2;
+      raw_line_stall_max = 20;
+      main_pipe.stall_percent = 50;
+      main_pipe.stall_max = 12;
+      main_pipe.stall_style = 2;
+      main_pipe.lead_extra = 5;
+      stall_frames(4);
+    end
+    end_phase("stalls");
+    expect_clean("stalls");
+    if (scoreboard.nonzero_tiles != 0)
+      fail("stalls: tile counts not zero");
+
+    // Stalls with pixel errors below the gross limit
+    r = make_regs(64, 8, 16, 2, 2);
+    r[REG_GROSS] = 16'd200;
+    r[REG_BUCKET_LIMIT] = 16'hffff;
+    main_pipe.random_errors(raw_frames_queued, raw_frames_queued, 4, 1, 200);
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+    end_phase("stalls with errors");
+    if (fault !== 1'b0)
+      fail("stalls: fault high after errors below the gross limit");
+    if (scoreboard.nonzero_tiles == 0)
+      fail("stalls: error frame gave no counts");
+  endtask
+
+  // ====================================================================
+  // config: late packets, reset inside a packet, packet faults
+  // ====================================================================
+
+  function automatic void error_grid(int frame_index, int width, int height, int delta);
+    for (int y = 1; y < height; y += 3)
+      for (int x = 3; x < width; x += 11)
+        main_pipe.add_error(frame_index, x, y, (x + y) % 3, delta);
+  endfunction
+
+  task automatic test_config();
+    regs_t r;
+    regs_t bad;
+    int records;
+
+    // Late packets change gains, curve, tolerances and the gross limit. Each frame
+    // carries errors that pass under its own parameters and fail under the previous ones.
+    new_phase("late packets");
+    r = make_regs(64, 12, 16, 4, 0);
+    r[REG_GAIN] = 16'd512;
+    for (int c = 0; c < 3; c++)
+      r[REG_TOL + c] = 16'd4;
+    r[REG_GROSS] = 16'd64;
+    error_grid(raw_frames_queued, 64, 12, 6);
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+
+    // After the main frame has ended, ending right at the frame start
+    wait_main_done();
+    wait_cycles(5);
+    r[REG_GAIN] = 16'd384;
+    for (int c = 0; c < 3; c++)
+      r[REG_TOL + c] = 16'd8;
+    r[REG_GROSS] = 16'd8;
+    for (int i = 0; i < 33; i++)
+      r[REG_KNOT + i] = 16'((i * i > 1023) ? 1023 : i * i);
+    error_grid(raw_frames_queued, 64, 12, 6);
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+
+    // Straddling the end of the main frame
+    r[REG_GAIN + 2] = 16'd700;
+    for (int c = 0; c < 3; c++)
+      r[REG_TOL + c] = 16'd3;
+    r[REG_GROSS] = 16'd10;
+    for (int i = 0; i < 33; i++)
+      r[REG_KNOT + i] = 16'(1023 - 31 * i);
+    error_grid(raw_frames_queued, 64, 12, 9);
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+    end_phase("late packets");
+    expect_clean("late packets");
+
+    // Reset released inside a packet: its tail is dropped silently, the next packet counts
+    $display("phase reset inside a packet at cycle %0d", cycle);
+    bad = make_regs(32, 6, 8, 2, 2);
+    r = make_regs(64, 8, 16, 4, 1);
+    records = scoreboard.records_checked;
+    fork
+      begin
+        while (raw_packet_beat != 20)
+          @(negedge clk);
+        reset_pulse(4);
+      end
+    join_none
+    packet(bad);
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    end_phase("reset inside a packet");
+    expect_clean("reset inside a packet");
+    if (scoreboard.records_checked != records + 9)
+      fail("reset inside a packet: frame after the reset not reported");
+
+    // A frame start before any packet after reset is ignored
+    new_phase("frame before any packet");
+    records = scoreboard.records_checked;
+    void'(frame(r, PATTERN_RANDOM));
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    end_phase("frame before any packet");
+    expect_clean("frame before any packet");
+    if (scoreboard.records_checked != records + 9)
+      fail("frame before any packet: records of the second frame only expected");
+
+    // A short packet after synchronization
+    new_phase("short packet");
+    packet(r);
+    packet(r, PACKET_BEATS - 1);
+    expect_cause("short packet", PACKET);
+
+    // A long packet before synchronization
+    new_phase("long packet");
+    packet(r, PACKET_BEATS + 1);
+    expect_cause("long packet", PACKET);
+
+    // A pixel beat inside a packet
+    new_phase("pixel beat inside a packet");
+    packet(r);
+    packet(r, PACKET_BEATS, 10);
+    expect_cause("pixel beat inside a packet", PACKET);
+
+    // A configuration beat while the bank is locked: the main side is still on the previous frame
+    new_phase("locked bank");
+    main_pipe.lead_extra = 100;
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    packet(r);
+    raw_config_frame = raw_frames_queued;
+    raw_config_line = 0;
+    raw_config_word = 4;
+    void'(frame(r, PATTERN_RANDOM));
+    expect_cause("locked bank", PACKET);
+  endtask
+
+  // ====================================================================
+  // errors: tolerances, saturation, bucket, gross latency, framing
+  // ====================================================================
+
+  task automatic test_errors();
+    regs_t r;
+    int index;
+
+    // One 64 x 16 tile: 1024 R errors saturate the count, the bucket saturates
+    new_phase("counts");
+    r = make_regs(64, 16, 64, 16, 1);
+    r[REG_TOL]     = 16'd4;
+    r[REG_TOL + 1] = 16'd6;
+    r[REG_TOL + 2] = 16'd5;
+    r[REG_GROSS]   = 16'd1023;
+    r[REG_BUCKET_INC]   = 16'd255;
+    r[REG_BUCKET_LEAK]  = 16'd0;
+    r[REG_BUCKET_LIMIT] = 16'hffff;
+    index = raw_frames_queued;
+    main_pipe.channel_error_frame = index;
+    main_pipe.channel_error_channel = 0;
+    main_pipe.channel_error_delta = 20;
+    main_pipe.add_error(index, 5, 3, 1, 6);
+    main_pipe.add_error(index, 9, 3, 1, 7);
+    main_pipe.add_error(index, 12, 4, 2, 5);
+    main_pipe.add_error(index, 13, 4, 2, 6);
+    main_pipe.add_error(index, 30, 10, 2, 1000);
+    packet(r);
+    void'(frame(r, PATTERN_EXTREME));
+
+    // Errors up to the gross limit, a leak that empties the bucket
+    r = make_regs(64, 8, 16, 4, 2);
+    r[REG_GROSS]        = 16'd64;
+    r[REG_BUCKET_INC]   = 16'd5;
+    r[REG_BUCKET_LEAK]  = 16'd40000;
+    r[REG_BUCKET_LIMIT] = 16'hffff;
+    main_pipe.random_errors(raw_frames_queued, raw_frames_queued, 5, 1, 64);
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+
+    // Twenty tile columns, four lines each, errors in every tile
+    r = make_regs(160, 8, 8, 4, 1);
+    r[REG_GROSS]        = 16'd1023;
+    r[REG_BUCKET_LEAK]  = 16'hffff;
+    r[REG_BUCKET_LIMIT] = 16'hffff;
+    main_pipe.random_errors(raw_frames_queued, raw_frames_queued, 4, 1, 300);
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+    end_phase("counts");
+    expect_clean("counts");
+
+    // Bucket exactly at its limit, then one error beat above it, after which checking goes on
+    r = make_regs(64, 8, 16, 4, 1);
+    r[REG_GROSS]        = 16'd200;
+    r[REG_BUCKET_INC]   = 16'd100;
+    r[REG_BUCKET_LEAK]  = 16'd0;
+    r[REG_BUCKET_LIMIT] = 16'd500;
+    index = raw_frames_queued;
+    for (int i = 0; i < 5; i++)
+      main_pipe.add_error(index, 6 + 10 * i, 1 + i, i % 3, 30);
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    wait_main_done();
+    wait_cycles(20);
+    if (scoreboard.causes[BUCKET] || fault !== 1'b0)
+      fail("bucket: fault with the level equal to the limit");
+    main_pipe.add_error(index + 1, 33, 2, 1, 40);
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    raw_sync();
+    r[REG_BUCKET_INC]  = 16'd1;
+    r[REG_BUCKET_LEAK] = 16'd150;
+    main_pipe.random_errors(raw_frames_queued, raw_frames_queued, 3, 1, 200);
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    end_phase("bucket");
+    expect_cause("bucket", BUCKET);
+
+    // Gross limit: a difference equal to it passes, one above it faults 3 cycles later
+    new_phase("gross");
+    r = make_regs(64, 8, 16, 4, 1);
+    r[REG_GROSS] = 16'd50;
+    index = raw_frames_queued;
+    main_pipe.add_error(index, 7, 2, 0, 50);
+    main_pipe.add_error(index, 20, 5, 1, 49);
+    main_pipe.add_error(index, 63, 7, 2, 50);
+    main_pipe.add_error(index + 1, 21, 3, 1, 51);
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+    main_pipe.random_errors(index + 2, index + 2, 3, 1, 300);
+    packet(r);
+    void'(frame(r, PATTERN_MID));
+    end_phase("gross");
+    expect_cause("gross", GROSS);
+
+    // Raw line end one word early
+    new_phase("raw framing");
+    r = make_regs(64, 8, 16, 4, 0);
+    raw_tlast_error_frame = raw_frames_queued;
+    raw_tlast_error_line = 2;
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    expect_cause("raw framing", RAW_FRAMING);
+
+    // Main line end one word early
+    new_phase("main framing, line end");
+    main_pipe.framing_frame = raw_frames_queued;
+    main_pipe.framing_line = 1;
+    main_pipe.framing_kind = 1;
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    expect_cause("main framing, line end", MAIN_FRAMING);
+
+    // Main frame start in the middle of a line
+    new_phase("main framing, frame start");
+    main_pipe.framing_frame = raw_frames_queued;
+    main_pipe.framing_line = 2;
+    main_pipe.framing_kind = 2;
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    expect_cause("main framing, frame start", MAIN_FRAMING);
+  endtask
+
+  // ====================================================================
+  // lead: rules 1 to 3 at their bounds and one cycle beyond
+  // ====================================================================
+
+  task automatic test_lead();
+    regs_t r;
+    int index;
+
+    // Minimum lead at every position, exact frame gap, then priming at the minimum lead
+    new_phase("minimum lead");
+    r = make_regs(64, 8, 16, 4, 1);
+    main_pipe.frame_end_stall = 100;
+    fork
+      begin
+        while (main_pipe.frame < 1)
+          @(negedge clk);
+        main_pipe.frame_end_stall = 0;
+      end
+    join_none
+    for (int i = 0; i < 2; i++) begin
+      packet(r);
+      void'(frame(r, PATTERN_RANDOM));
+    end
+
+    // The raw side waits for the main side, so that priming starts from an empty line buffer
+    wait_main_done();
+    wait_cycles(20);
+    for (int i = 0; i < 2; i++) begin
+      packet(r);
+      void'(frame(r, PATTERN_RANDOM));
+    end
+    end_phase("minimum lead");
+    expect_clean("minimum lead");
+    if (scoreboard.exact_gap_frames < 1)
+      fail("minimum lead: no frame at the exact gap of rule 2");
+    if (scoreboard.exact_lead_beats < scoreboard.beats_checked * 5 / 8)
+      fail($sformatf("minimum lead: only %0d of %0d beats at the minimum lead",
+                     scoreboard.exact_lead_beats, scoreboard.beats_checked));
+
+    // Maximum lead: a slow main side holds the raw side at rule 3
+    $display("phase maximum lead at cycle %0d", cycle);
+    main_pipe.line_start_stall = 60;
+    r = make_regs(64, 12, 16, 4, 2);
+    for (int i = 0; i < 2; i++) begin
+      packet(r);
+      void'(frame(r, PATTERN_RANDOM));
+    end
+    end_phase("maximum lead");
+    expect_clean("maximum lead");
+    if (scoreboard.exact_max_lead_lines < 8)
+      fail($sformatf("maximum lead: only %0d raw lines at the exact bound of rule 3",
+                     scoreboard.exact_max_lead_lines));
+
+    // First beat of a frame one cycle early: priming has not finished
+    new_phase("underrun at priming");
+    r = make_regs(64, 8, 16, 4, 0);
+    main_pipe.short_frame = raw_frames_queued;
+    main_pipe.short_line = 0;
+    main_pipe.short_word = 0;
+    main_pipe.short_by = 1;
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    expect_cause("underrun at priming", UNDERRUN);
+
+    // A beat in mid-frame one cycle early after a raw stall
+    new_phase("underrun in a line");
+    index = raw_frames_queued;
+    raw_stall_frame = index;
+    raw_stall_line = 3;
+    raw_stall_word = 6;
+    raw_stall_cycles = 20;
+    main_pipe.short_frame = index;
+    main_pipe.short_line = 2;
+    main_pipe.short_word = 5;
+    main_pipe.short_by = 1;
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    expect_cause("underrun in a line", UNDERRUN);
+
+    // Frame gap one cycle short of rule 2
+    new_phase("frame gap");
+    main_pipe.frame_end_stall = 100;
+    main_pipe.frame_gap = GAP_CYCLES - 1;
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    expect_cause("frame gap", UNDERRUN);
+
+    // Raw line y + 5 before main beat (y, Wd - 12)
+    new_phase("overrun");
+    r = make_regs(64, 12, 16, 4, 0);
+    raw_gate_lines = 6;
+    main_pipe.line_start_stall = 120;
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    expect_cause("overrun", OVERRUN);
+  endtask
+
+  // ====================================================================
+  // hblank: main latency of one line period plus 40 cycles
+  // ====================================================================
+
+  task automatic test_hblank();
+    regs_t r;
+    new_phase("horizontal blanking");
+    raw_line_gap = 690;
+    raw_line_stall_max = 60;
+    main_pipe.latency = 32 + 690 + 40;
+    main_pipe.line_gap = 690;
+    r = make_regs(64, 6, 16, 2, 1);
+    for (int i = 0; i < 2; i++) begin
+      packet(r);
+      void'(frame(r, PATTERN_RANDOM));
+    end
+    end_phase("horizontal blanking");
+    expect_clean("horizontal blanking");
+    if (scoreboard.exact_lead_beats == 0)
+      fail("horizontal blanking: no beat at the minimum lead after a raw stall");
+  endtask
+
+  // ====================================================================
+  // borders: single errors on every edge and corner
+  // ====================================================================
+
+  function automatic void border_error(int index, int x, int y, int channel);
+    main_pipe.add_error(index, x, y, channel, random_between(13, 30));
+  endfunction
+
+  task automatic test_borders();
+    regs_t r;
+    int index;
+    new_phase("borders");
+
+    r = make_regs(48, 12, 8, 4, 1);
+    for (int c = 0; c < 3; c++)
+      r[REG_TOL + c] = 16'd12;
+    r[REG_GROSS] = 16'd100;
+    index = raw_frames_queued;
+    border_error(index, 0, 0, 0);
+    border_error(index, 47, 0, 1);
+    border_error(index, 0, 11, 1);
+    border_error(index, 47, 11, 2);
+    border_error(index, 9, 0, 2);
+    border_error(index, 18, 0, 0);
+    border_error(index, 28, 0, 1);
+    border_error(index, 37, 0, 2);
+    border_error(index, 10, 11, 0);
+    border_error(index, 19, 11, 1);
+    border_error(index, 29, 11, 2);
+    border_error(index, 36, 11, 0);
+    border_error(index, 0, 5, 2);
+    border_error(index, 0, 6, 1);
+    border_error(index, 47, 5, 0);
+    border_error(index, 47, 6, 2);
+    packet(r);
+    void'(frame(r, PATTERN_SKY));
+
+    r = make_regs(50, 11, 8, 4, 2);
+    for (int c = 0; c < 3; c++)
+      r[REG_TOL + c] = 16'd12;
+    r[REG_GROSS] = 16'd100;
+    index = raw_frames_queued;
+    border_error(index, 0, 0, 1);
+    border_error(index, 49, 0, 0);
+    border_error(index, 0, 10, 2);
+    border_error(index, 49, 10, 1);
+    border_error(index, 48, 3, 2);
+    border_error(index, 1, 10, 0);
+    border_error(index, 25, 0, 2);
+    border_error(index, 24, 10, 1);
+    border_error(index, 0, 7, 0);
+    border_error(index, 49, 8, 1);
+    packet(r);
+    void'(frame(r, PATTERN_SKY));
+
+    r = make_regs(16, 4, 8, 2, 1);
+    for (int c = 0; c < 3; c++)
+      r[REG_TOL + c] = 16'd12;
+    r[REG_GROSS] = 16'd100;
+    index = raw_frames_queued;
+    border_error(index, 0, 0, 2);
+    border_error(index, 15, 0, 1);
+    border_error(index, 0, 3, 0);
+    border_error(index, 15, 3, 2);
+    packet(r);
+    void'(frame(r, PATTERN_EXTREME));
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+
+    end_phase("borders");
+    expect_clean("borders");
+    if (scoreboard.nonzero_tiles != 25)
+      fail($sformatf("borders: %0d tiles with counts, 25 errors injected", scoreboard.nonzero_tiles));
+
+    // Minimum frames until the frame number wraps, with an error in a random corner of each
+    $display("phase frame number wrap at cycle %0d", cycle);
+    r = make_regs(16, 4, 8, 4, 2);
+    r[REG_GROSS] = 16'd1023;
+    r[REG_BUCKET_LIMIT] = 16'hffff;
+    for (int i = 0; i < 257; i++) begin
+      main_pipe.add_error(raw_frames_queued, (i % 2) * 15, ((i / 2) % 2) * 3, i % 3,
+                          random_between(20, 900));
+      packet(r);
+      void'(frame(r, PATTERN_RANDOM));
+    end
+    end_phase("frame number wrap");
+    expect_clean("frame number wrap");
+  endtask
+
+  // ====================================================================
+  // reset: in mid-traffic, between the raw and the main frame start
+  // ====================================================================
+
+  function automatic void check_first_cycle(string name, bit raw_expected, bit main_expected);
+    if (raw_expected && !first_raw_transfer)
+      fail($sformatf("%s: no raw transfer in the first cycle after reset", name));
+    if (main_expected && !first_main_transfer)
+      fail($sformatf("%s: no main transfer in the first cycle after reset", name));
+  endfunction
+
+  task automatic test_reset();
+    regs_t r;
+    int index;
+    int target;
+
+    // Mid-traffic, with a fault raised and records waiting in the status FIFO
+    new_phase("reset in mid-traffic");
+    r = make_regs(64, 12, 16, 4, 1);
+    r[REG_GROSS] = 16'd64;
+    index = raw_frames_queued;
+    main_pipe.add_error(index, 5, 2, 0, 100);
+    fork
+      begin
+        while (!(raw_frame_index == index && raw_line_index == 3))
+          @(negedge clk);
+        sts_mode = 2;
+        while (!(raw_frame_index == index && raw_line_index == 8 && raw_word_index == 10))
+          @(negedge clk);
+        reset_pulse(5);
+        repeat (4) @(negedge clk);
+        sts_mode = 0;
+      end
+    join_none
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    r = make_regs(64, 12, 16, 4, 2);
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    end_phase("reset in mid-traffic");
+    expect_clean("reset in mid-traffic");
+    check_first_cycle("reset in mid-traffic", 1, 1);
+    if (scoreboard.records_checked < 20)
+      fail("reset in mid-traffic: frames after the reset not reported");
+
+    // Released between the raw and the main frame start, main frame start in the first cycle
+    $display("phase reset between frame starts at cycle %0d", cycle);
+    main_pipe.lead_extra = 40;
+    index = raw_frames_queued;
+    fork
+      begin
+        while (!(raw_frame_index == index && raw_line_index == 1 && raw_word_index >= 2))
+          @(negedge clk);
+        while (!(main_pipe.frame == index && main_pipe.line == 0 && main_pipe.word == 0 &&
+                 main_pipe.pending_earliest > cycle + 6))
+          @(negedge clk);
+        target = main_pipe.pending_earliest;
+        rst_n <= 0;
+        while (cycle < target - 2)
+          @(negedge clk);
+        rst_n <= 1;
+        first_cycle = cycle + 2;
+      end
+    join_none
+    for (int i = 0; i < 3; i++) begin
+      packet(r);
+      void'(frame(r, PATTERN_RANDOM));
+    end
+    end_phase("reset between frame starts");
+    expect_clean("reset between frame starts");
+    check_first_cycle("reset between frame starts", 0, 1);
+
+    // Released inside a run of configuration beats: the packet starts in the first cycle
+    $display("phase configuration beat in the first cycle at cycle %0d", cycle);
+    main_pipe.lead_extra = 0;
+    r = make_regs(64, 8, 16, 4, 2);
+    push_command(COMMAND_RUN, r, 9, 0);
+    void'(frame(r, PATTERN_RANDOM));
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    end_phase("configuration beat in the first cycle");
+    expect_clean("configuration beat in the first cycle");
+    check_first_cycle("configuration beat in the first cycle", 1, 0);
+  endtask
+
+  // ====================================================================
+  // backpressure: status stream held off for one tile row and for several
+  // ====================================================================
+
+  bit overflow_released;
+
+  task automatic test_backpressure();
+    regs_t r;
+    int index;
+    new_phase("backpressure within the limit");
+    r = make_regs(160, 8, 8, 2, 1);
+    r[REG_GROSS]        = 16'd1023;
+    r[REG_BUCKET_LIMIT] = 16'hffff;
+    overflow_released = 0;
+    main_pipe.random_errors(raw_frames_queued, raw_frames_queued + 1, 3, 1, 400);
+
+    // Last tile row and the frame record of frame 0, then tile row 1 of frame 1
+    index = raw_frames_queued;
+    fork
+      begin
+        while (!(main_pipe.frame == index && main_pipe.line == 6 && scoreboard.pending == 0))
+          @(negedge clk);
+        sts_mode = 2;
+        while (main_pipe.frame == index)
+          @(negedge clk);
+        repeat (60) @(negedge clk);
+        sts_mode = 0;
+        while (!(main_pipe.frame == index + 1 && main_pipe.line == 2 && scoreboard.pending == 0))
+          @(negedge clk);
+        sts_mode = 2;
+        while (!(main_pipe.frame == index + 1 && main_pipe.line == 4 && main_pipe.word >= 10))
+          @(negedge clk);
+        sts_mode = 0;
+      end
+    join_none
+    for (int i = 0; i < 2; i++) begin
+      packet(r);
+      void'(frame(r, PATTERN_RANDOM));
+    end
+    end_phase("backpressure within the limit");
+    expect_clean("backpressure within the limit");
+
+    // A whole frame of 81 records: the FIFO keeps T + 1, the next record carries the lost flag
+    $display("phase status overflow at cycle %0d", cycle);
+    index = raw_frames_queued;
+    fork
+      begin
+        while (!(main_pipe.frame == index && scoreboard.pending == 0))
+          @(negedge clk);
+        scoreboard.open_overflow_window();
+        sts_mode = 2;
+        while (main_pipe.frame == index)
+          @(negedge clk);
+        repeat (100) @(negedge clk);
+        scoreboard.close_overflow_window();
+        sts_mode = 0;
+        overflow_released = 1;
+      end
+    join_none
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    raw_sync();
+    while (!overflow_released)
+      @(negedge clk);
+    packet(r);
+    void'(frame(r, PATTERN_RANDOM));
+    wait_main_done();
+    wait_cycles(300);
+    if (!scoreboard.lost_seen)
+      fail("status overflow: no record carried the lost flag");
+    if (fault !== 1'b1)
+      fail("status overflow: fault low");
+  endtask
+
+  // ====================================================================
+  // workload: full width at full rate on both taps
+  // ====================================================================
+
+  task automatic test_workload();
+    regs_t r;
+    new_phase("workload");
+    r = make_regs(1920, 6, 96, 2, 1);
+    main_pipe.reset_line_periods();
+    for (int i = 0; i < 2; i++) begin
+      packet(r);
+      void'(frame(r, PATTERN_MID));
+    end
+    end_phase("workload");
+    expect_clean("workload");
+    $display("FIGURE line_cycles %0d", main_pipe.line_period_max);
+    if (main_pipe.line_period_min != 960 || main_pipe.line_period_max != 960)
+      fail($sformatf("workload: line period %0d to %0d cycles, expected 960",
+                     main_pipe.line_period_min, main_pipe.line_period_max));
+  endtask
+
+  // ====================================================================
+  // model: vectors of the reference model
+  // ====================================================================
+
+  localparam int MODEL_BEATS = 65536;
+
+  logic [27:0] model_raw    [MODEL_BEATS];
+  logic [63:0] model_main   [MODEL_BEATS];
+  logic [35:0] model_status [MODEL_BEATS];
+  logic [11:0] model_causes [2];
+
+  function automatic bit readable(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // Raw beats in order, paced by rules 1 to 3
+  task automatic replay_model();
+    regs_t packet_regs;
+    regs_t last_packet;
+    int packet_beats;
+    int words;
+    int height;
+    int line;
+    int word;
+    int count;
+    bit in_frame;
+    bit previous_config;
+    logic [27:0] beat;
+    packet_regs = default_regs(1920, 1080, 64, 64);
+    last_packet = packet_regs;
+    packet_beats = 0;
+    previous_config = 0;
+    in_frame = 0;
+    line = 0;
+    word = 0;
+    words = 1;
+    height = 1;
+    count = 0;
+    while (count < MODEL_BEATS && model_raw[count] != 28'hfff_ffff) begin
+      beat = model_raw[count];
+      if (beat[26]) begin
+        if (!previous_config) begin
+          raw_wait_unlock();
+          packet_beats = 0;
+        end
+        if (packet_beats < PACKET_BEATS)
+          packet_regs[packet_beats] = beat[15:0];
+        packet_beats++;
+        if (beat[24] && packet_beats == PACKET_BEATS)
+          last_packet = packet_regs;
+        previous_config = !beat[24];
+      end else begin
+        previous_config = 0;
+        if (beat[25]) begin
+          main_pipe.params_queue.push_back(last_packet);
+          words = frame_width(last_packet) / 2;
+          height = frame_height(last_packet);
+          in_frame = 1;
+          line = 0;
+          word = 0;
+        end
+        if (in_frame && word == 0)
+          raw_wait_rule3(raw_lines_sent);
+      end
+      raw_send(beat[23:0], beat[26:25], beat[24]);
+      if (!beat[26] && beat[25]) begin
+        raw_frames_sent++;
+        raw_frame_start_cycle = raw_last_cycle;
+      end
+      if (!beat[26] && in_frame) begin
+        word++;
+        if (word == words) begin
+          word = 0;
+          line++;
+          raw_lines_sent++;
+          if (line == height)
+            in_frame = 0;
+        end
+      end
+      count++;
+    end
+    $display("model: %0d raw beats sent", count);
+  endtask
+
+  task automatic test_model();
+    string directory;
+    int count;
+    regs_t unused;
+
+    directory = "tests/cases/vectors";
+    if (!readable({directory, "/raw.hex"}) || !readable({directory, "/main.hex"}) ||
+        !readable({directory, "/status.hex"}) || !readable({directory, "/causes.hex"})) begin
+      fail("model: vector files missing");
+      return;
+    end
+    for (int i = 0; i < MODEL_BEATS; i++) begin
+      model_raw[i] = '1;
+      model_main[i] = '1;
+      model_status[i] = '1;
+    end
+    model_causes[0] = '1;
+    $readmemh({directory, "/raw.hex"}, model_raw);
+    $readmemh({directory, "/main.hex"}, model_main);
+    $readmemh({directory, "/status.hex"}, model_status);
+    $readmemh({directory, "/causes.hex"}, model_causes);
+
+    new_phase("model");
+    scoreboard.model_words.delete();
+    count = 0;
+    while (count < MODEL_BEATS && model_status[count] != 36'hf_ffff_ffff) begin
+      scoreboard.model_words.push_back(model_status[count][32:0]);
+      count++;
+    end
+    scoreboard.model_check = 1;
+    main_pipe.replay = 1;
+    main_pipe.replay_beat.delete();
+    count = 0;
+    while (count < MODEL_BEATS && model_main[count] != 64'hffff_ffff_ffff_ffff) begin
+      main_pipe.replay_beat.push_back(model_main[count]);
+      count++;
+    end
+    $display("model: %0d main beats, %0d status words", count, scoreboard.model_words.size());
+    raw_stall_percent = 10;
+    raw_stall_max = 3;
+    main_pipe.stall_percent = 10;
+    main_pipe.stall_max = 3;
+    unused = '0;
+    push_command(COMMAND_REPLAY, unused, 0, 0);
+
+    wait_main_done();
+    wait_cycles(200);
+    if (main_pipe.replay_beat.size() != 0)
+      fail($sformatf("model: %0d main beats not sent", main_pipe.replay_beat.size()));
+    if (scoreboard.model_words.size() != 0)
+      fail($sformatf("model: %0d status words missing", scoreboard.model_words.size()));
+    if (scoreboard.causes != model_causes[0][8:0])
+      fail($sformatf("model: bench predicts causes %03h, model %03h", scoreboard.causes,
+                     model_causes[0][8:0]));
+    if (fault !== (model_causes[0][8:0] != 0))
+      fail($sformatf("model: fault %b with causes %03h", fault, model_causes[0][8:0]));
+    scoreboard.check_drained("model");
+  endtask
+
+  // ====================================================================
+  // Test selection
+  // ====================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "clean";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    raw_random = xorshift(32'(seed) * 32'h9e37_79b9 + 32'h7f4a_7c15);
+    sts_random = xorshift(raw_random ^ 32'h5bd1_e995);
+    $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+    wait_cycles(3);
+    main_pipe.seed(raw_random);
+    case (test_name)
+      "clean":        test_clean();
+      "stalls":       test_stalls();
+      "config":       test_config();
+      "errors":       test_errors();
+      "lead":         test_lead();
+      "hblank":       test_hblank();
+      "borders":      test_borders();
+      "reset":        test_reset();
+      "backpressure": test_backpressure();
+      "workload":     test_workload();
+      "model":        test_model();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
