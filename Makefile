@@ -19,7 +19,7 @@ model-test:
 	python3 -m pytest -q tests
 
 bench-check:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 flow-place:
 	$(MAKE) -C flow place THREADS=$(THREADS)
