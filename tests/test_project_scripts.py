@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------
+# test_project_scripts.py
+# Scan flush and four-state check, good and broken inputs
+# ----------------------------------------------------------------------
+
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+PLACED_ODB = Path(os.environ.get("SCAN_FLUSH_ODB", ROOT / "build" / "flow" / "place" / "velvetleaf_lsc.odb"))
+SYNTH_NETLIST = ROOT / "build" / "flow" / "synth" / "velvetleaf_lsc.v"
+
+
+# A missing tool or input fails the test. It must never pass a bad-input
+# case for the wrong reason, so those also look for the check's own lines.
+def require(*tools, inputs=()):
+    missing = [tool for tool in tools if shutil.which(tool) is None]
+    missing += [str(path) for path in inputs if not Path(path).is_file()]
+    assert not missing, f"missing: {' '.join(missing)}"
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+# ======================================================================
+# Scan flush
+# ======================================================================
+
+
+@pytest.mark.slow
+def test_scan_flush_passes_on_placed_database():
+    require("openroad", "yosys", "verilator", inputs=[PLACED_ODB])
+    code, output = run("scan_flush.py", PLACED_ODB, "--threads", 4)
+    assert code == 0
+    assert "SCAN FLUSH PASS" in output
+    assert output.count(" pass\n") == 8
+
+
+@pytest.mark.slow
+def test_scan_flush_fails_on_cut_chain():
+    require("openroad", "yosys", "verilator", inputs=[PLACED_ODB])
+    code, output = run("scan_flush.py", PLACED_ODB, "--threads", 4, "--break-chain", 3)
+    assert code != 0
+    assert "SCAN FLUSH FAIL" in output
+    assert "chain 3 broken" in output
+    assert output.count(" pass\n") == 7
+
+
+# ======================================================================
+# Four-state check
+# ======================================================================
+
+
+def test_xcheck_passes_on_rtl():
+    require("iverilog", "vvp")
+    code, output = run("xcheck.py")
+    assert code == 0
+    assert "XCHECK PASS" in output
+
+
+def test_xcheck_fails_without_fault_reset():
+    require("iverilog", "vvp")
+    code, output = run("xcheck.py", "--inject-x")
+    assert code != 0
+    assert "XCHECK FAIL" in output
+    assert "unknown control output" in output
+
+
+@pytest.mark.slow
+def test_xcheck_passes_on_synthesized_netlist():
+    require("iverilog", "vvp", inputs=[SYNTH_NETLIST])
+    code, output = run("xcheck.py", "--netlist", SYNTH_NETLIST)
+    assert code == 0
+    assert "XCHECK PASS" in output
+
+
+@pytest.mark.slow
+def test_xcheck_fails_on_netlist_without_fault_reset():
+    require("iverilog", "vvp", inputs=[SYNTH_NETLIST])
+    code, output = run("xcheck.py", "--netlist", SYNTH_NETLIST, "--inject-x")
+    assert code != 0
+    assert "XCHECK FAIL" in output
+    assert "unknown control output" in output
