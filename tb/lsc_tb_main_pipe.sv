@@ -20,10 +20,6 @@ module lsc_tb_main_pipe (
 
   import lsc_tb_pkg::*;
 
-  localparam int RING   = 16;
-  localparam int WORDS  = 960;
-  localparam int FRAMES = 8;
-
   // ====================================================================
   // Settings, written by the test
   // ====================================================================
@@ -50,11 +46,7 @@ module lsc_tb_main_pipe (
   int framing_kind;
 
   // Pixel errors
-  int error_frame[$];
-  int error_x[$];
-  int error_y[$];
-  int error_channel[$];
-  int error_delta[$];
+  error_list pixel_errors;
   int channel_error_frame;
   int channel_error_channel;
   int channel_error_delta;
@@ -73,19 +65,8 @@ module lsc_tb_main_pipe (
   // State
   // ====================================================================
 
-  regs_t       frame_regs [FRAMES];
-  int          frame_base [FRAMES];
-
-  int          raw_frames;
-  int          raw_line;
-  int          raw_word;
-  int          raw_seq;
-  int          raw_next_seq;
+  raw_lines    lines;
   bit          raw_active;
-  logic [23:0] ring_pixels [RING][WORDS];
-  int          ring_cycle [RING][WORDS];
-  int          ring_tag [RING];
-  int          ring_words [RING];
 
   int          frame;
   int          line;
@@ -107,7 +88,7 @@ module lsc_tb_main_pipe (
   int          line_period_max;
   int          line_periods;
 
-  initial begin
+  function automatic void defaults();
     lead_extra = 0;
     frame_gap = GAP_CYCLES;
     latency = 0;
@@ -127,23 +108,16 @@ module lsc_tb_main_pipe (
     channel_error_frame = -1;
     channel_error_channel = 0;
     channel_error_delta = 0;
+  endfunction
+
+  initial begin
+    defaults();
     replay = 0;
     errors = 0;
     rng = 32'h1234_5678;
-    raw_frames = 0;
-    raw_line = 0;
-    raw_word = 0;
-    raw_seq = 0;
-    raw_next_seq = 0;
+    pixel_errors = new();
+    lines = new();
     raw_active = 0;
-    for (int i = 0; i < RING; i++) begin
-      ring_tag[i] = -1;
-      ring_words[i] = 0;
-    end
-    for (int i = 0; i < FRAMES; i++) begin
-      frame_regs[i] = '0;
-      frame_base[i] = 0;
-    end
     frame = 0;
     line = 0;
     word = 0;
@@ -178,11 +152,7 @@ module lsc_tb_main_pipe (
   endfunction
 
   function automatic void add_error(int frame_index, int x, int y, int channel, int delta);
-    error_frame.push_back(frame_index);
-    error_x.push_back(x);
-    error_y.push_back(y);
-    error_channel.push_back(channel);
-    error_delta.push_back(delta);
+    pixel_errors.add(frame_index, x, y, channel, delta);
   endfunction
 
   // Random differences of min to max on percent of the channels of frames first to last
@@ -198,7 +168,7 @@ module lsc_tb_main_pipe (
   function automatic void flush();
     params_queue.delete();
     raw_active = 0;
-    frame = raw_frames;
+    frame = lines.frames;
     line = 0;
     word = 0;
     lines_done = 0;
@@ -227,43 +197,17 @@ module lsc_tb_main_pipe (
   end
 
   function automatic void take_raw_beat();
-    int slot;
-    int words;
     if (raw_tuser[0]) begin
       if (params_queue.size() == 0) begin
         errors++;
-        $display("BENCH FAIL: main pipe: raw frame %0d has no parameters", raw_frames);
+        $display("BENCH FAIL: main pipe: raw frame %0d has no parameters", lines.frames);
         return;
       end
-      frame_regs[raw_frames % FRAMES] = params_queue.pop_front();
-      raw_frames++;
-      raw_line = 0;
-      raw_word = 0;
+      lines.start_frame(params_queue.pop_front());
       raw_active = 1;
     end
-    if (!raw_active)
-      return;
-    words = frame_width(frame_regs[(raw_frames - 1) % FRAMES]) / 2;
-    if (raw_word == 0) begin
-      raw_seq = raw_next_seq;
-      raw_next_seq++;
-      slot = raw_seq % RING;
-      ring_tag[slot] = raw_seq;
-      ring_words[slot] = 0;
-      if (raw_line == 0)
-        frame_base[(raw_frames - 1) % FRAMES] = raw_seq;
-    end
-    slot = raw_seq % RING;
-    ring_pixels[slot][raw_word] = raw_tdata;
-    ring_cycle[slot][raw_word] = cycle;
-    ring_words[slot] = raw_word + 1;
-    raw_word++;
-    if (raw_word == words) begin
-      raw_word = 0;
-      raw_line++;
-      if (raw_line == frame_height(frame_regs[(raw_frames - 1) % FRAMES]))
-        raw_active = 0;
-    end
+    if (raw_active && lines.store(raw_tdata, cycle))
+      raw_active = 0;
   endfunction
 
   // ====================================================================
@@ -272,9 +216,7 @@ module lsc_tb_main_pipe (
 
   function automatic void take_main_beat();
     regs_t r;
-    int words;
-    r = frame_regs[frame % FRAMES];
-    words = frame_width(r) / 2;
+    r = lines.frame_regs(frame);
     last_beat_cycle = cycle;
     if (word == 0) begin
       if (line > 0 && line_first_cycle >= 0) begin
@@ -289,10 +231,7 @@ module lsc_tb_main_pipe (
     line_stall_done = 0;
     end_stall_done = 0;
     data_cached = 0;
-    word++;
-    if (word == words) begin
-      word = 0;
-      line++;
+    if (advance_word(line, word, r)) begin
       lines_done++;
       if (line == frame_height(r)) begin
         line = 0;
@@ -307,60 +246,23 @@ module lsc_tb_main_pipe (
   // Expected main output
   // ====================================================================
 
-  function automatic logic [11:0] raw_pixel(int k, int x, int y, output bit missing);
-    regs_t r;
-    int xc;
-    int yc;
-    int seq;
-    int slot;
-    logic [23:0] pair;
-    r = frame_regs[k % FRAMES];
-    xc = (x < 0) ? 0 : (x >= frame_width(r)) ? frame_width(r) - 1 : x;
-    yc = (y < 0) ? 0 : (y >= frame_height(r)) ? frame_height(r) - 1 : y;
-    seq = frame_base[k % FRAMES] + yc;
-    slot = seq % RING;
-    missing = (ring_tag[slot] != seq) || (ring_words[slot] <= xc / 2);
-    pair = ring_pixels[slot][xc / 2];
-    return (xc % 2) ? pair[23:12] : pair[11:0];
-  endfunction
-
-  function automatic int apply_error(int value, int delta);
-    if (value + delta <= 1023)
-      return value + delta;
-    if (value - delta >= 0)
-      return value - delta;
-    return (value < 512) ? 1023 : 0;
-  endfunction
-
   function automatic logic [59:0] beat_data(int k, int y, int w, output bit missing);
-    regs_t r;
-    logic [2:0][2:0][11:0] window;
     logic [59:0] data;
-    bit absent;
     int x;
     int value;
     int delta;
-    r = frame_regs[k % FRAMES];
-    missing = 0;
+    data = lines.shadow_beat(k, y, w, missing);
     for (int p = 0; p < 2; p++) begin
       x = 2 * w + p;
-      for (int dy = 0; dy < 3; dy++)
-        for (int dx = 0; dx < 3; dx++) begin
-          window[dy][dx] = raw_pixel(k, x + dx - 1, y + dy - 1, absent);
-          missing |= absent;
-        end
-      data[p*30 +: 30] = shadow_pixel(window, x[0], y[0], r);
       for (int c = 0; c < 3; c++) begin
         value = int'(data[(p*3 + c)*10 +: 10]);
-        for (int e = 0; e < error_frame.size(); e++)
-          if (error_frame[e] == k && error_x[e] == x && error_y[e] == y && error_channel[e] == c)
-            value = apply_error(value, error_delta[e]);
+        value = pixel_errors.apply(value, k, x, y, c);
         if (k == channel_error_frame && c == channel_error_channel)
-          value = apply_error(value, channel_error_delta);
+          value = offset_value(value, channel_error_delta);
         if (random_error_percent.exists(k) && (next_random() % 100) < random_error_percent[k]) begin
           delta = random_error_min[k] +
                   int'(next_random() % (random_error_max[k] - random_error_min[k] + 1));
-          value = apply_error(value, delta);
+          value = offset_value(value, delta);
         end
         data[(p*3 + c)*10 +: 10] = 10'(value);
       end
@@ -374,36 +276,20 @@ module lsc_tb_main_pipe (
 
   // Earliest cycle of the next beat, or -1 while its raw words are missing
   function automatic int earliest_cycle();
-    regs_t r;
-    int words;
-    int height;
-    int need_line;
-    int need_word;
-    int seq;
-    int slot;
+    int source;
     int earliest;
     int lead;
-    if (frame >= raw_frames)
+    if (frame >= lines.frames)
       return -1;
-    r = frame_regs[frame % FRAMES];
-    words = frame_width(r) / 2;
-    height = frame_height(r);
-    need_line = (line + 1 < height) ? line + 1 : height - 1;
-    need_word = (word + 1 < words) ? word + 1 : words - 1;
-    seq = frame_base[frame % FRAMES] + need_line;
-    slot = seq % RING;
-    if (ring_tag[slot] != seq || ring_words[slot] <= need_word)
+    source = lines.lead_cycle(frame, line, word);
+    if (source < 0)
       return -1;
     lead = LEAD_CYCLES + lead_extra;
     if (frame == short_frame && line == short_line && word == short_word)
       lead = LEAD_CYCLES - short_by;
-    earliest = ring_cycle[slot][need_word] + lead;
-    if (latency > 0) begin
-      seq = frame_base[frame % FRAMES] + line;
-      slot = seq % RING;
-      if (ring_cycle[slot][word] + latency > earliest)
-        earliest = ring_cycle[slot][word] + latency;
-    end
+    earliest = source + lead;
+    if (latency > 0 && lines.taken_cycle(frame, line, word) + latency > earliest)
+      earliest = lines.taken_cycle(frame, line, word) + latency;
     if (last_beat_cycle + 1 > earliest)
       earliest = last_beat_cycle + 1;
     if (line == 0 && word == 0 && last_frame_end_cycle + frame_gap > earliest)
@@ -427,7 +313,7 @@ module lsc_tb_main_pipe (
     pending_earliest = earliest;
 
     if (earliest >= 0 && cycle >= earliest) begin
-      r = frame_regs[frame % FRAMES];
+      r = lines.frame_regs(frame);
       words = frame_width(r) / 2;
 
       // Directed stalls

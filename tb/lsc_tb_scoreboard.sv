@@ -26,26 +26,14 @@ module lsc_tb_scoreboard (
 
   import lsc_tb_pkg::*;
 
-  localparam int RING   = 16;
-  localparam int WORDS  = 960;
-  localparam int FRAMES = 8;
   localparam int TILES  = 64;
   localparam int NEVER  = 32'h7fff_ffff;
 
   // A cause other than gross must show on fault within this many cycles
-  localparam int CAUSE_WINDOW = 12;
+  localparam int FAULT_WINDOW = 12;
 
   // Cycles after which the bank copy has certainly happened
   localparam int COPY_MARGIN = 8;
-
-  localparam int GROSS         = 0;
-  localparam int BUCKET        = 1;
-  localparam int UNDERRUN      = 2;
-  localparam int OVERRUN       = 3;
-  localparam int RAW_FRAMING   = 5;
-  localparam int MAIN_FRAMING  = 6;
-  localparam int PACKET        = 7;
-  localparam int OVERFLOW      = 8;
 
   // ====================================================================
   // Results
@@ -107,22 +95,11 @@ module lsc_tb_scoreboard (
   bit          bank_complete;
 
   // Raw side
+  raw_lines    lines;
   bit          raw_armed;
   bit          raw_expect_start;
-  int          raw_frames;
-  int          raw_line;
-  int          raw_word;
-  int          raw_seq;
-  int          raw_next_seq;
   int          raw_arm_cycle;
-  regs_t       frame_regs [FRAMES];
-  int          frame_base [FRAMES];
   int          frame_start [FRAMES];
-  logic [23:0] ring_pixels [RING][WORDS];
-  int          ring_cycle [RING][WORDS];
-  int          ring_tag [RING];
-  int          ring_words [RING];
-  int          ring_line_words [RING];
 
   // Main side
   bit          main_armed;
@@ -194,23 +171,13 @@ module lsc_tb_scoreboard (
     packet_count = 0;
     write_bank = '0;
     bank_complete = 0;
+    lines = new();
     raw_armed = 0;
     raw_expect_start = 1;
-    raw_frames = 0;
-    raw_line = 0;
-    raw_word = 0;
-    raw_seq = 0;
-    raw_next_seq = 0;
     raw_arm_cycle = 0;
-    for (int i = 0; i < RING; i++) begin
-      ring_tag[i] = -1;
-      ring_words[i] = 0;
-      ring_line_words[i] = 0;
+    for (int i = 0; i < RING; i++)
       main_seq_end[i] = 0;
-    end
     for (int i = 0; i < FRAMES; i++) begin
-      frame_regs[i] = '0;
-      frame_base[i] = 0;
       frame_start[i] = 0;
       main_end[i] = 0;
     end
@@ -244,7 +211,7 @@ module lsc_tb_scoreboard (
     if (!causes[cause])
       $display("note: cycle %0d: cause %0d expected: %s", t, cause, why);
     causes[cause] = 1;
-    if (cause == GROSS) begin
+    if (cause == CAUSE_GROSS) begin
       if (gross_cycle < 0 && !fault_high && allowed_from == NEVER)
         gross_cycle = t;
       if (t + 3 < allowed_from)
@@ -254,9 +221,9 @@ module lsc_tb_scoreboard (
     end else begin
       if (t + 1 < allowed_from)
         allowed_from = t + 1;
-      if (t + CAUSE_WINDOW < required_from)
-        required_from = t + CAUSE_WINDOW;
-      if (cause != BUCKET)
+      if (t + FAULT_WINDOW < required_from)
+        required_from = t + FAULT_WINDOW;
+      if (cause != CAUSE_BUCKET)
         unspecified = 1;
     end
   endfunction
@@ -283,7 +250,7 @@ module lsc_tb_scoreboard (
     overflow_release = expected_base + expected.size();
     if (cycle + 1 < required_from)
       required_from = cycle + 1;
-    causes[OVERFLOW] = 1;
+    causes[CAUSE_OVERFLOW] = 1;
   endfunction
 
   // ====================================================================
@@ -399,9 +366,10 @@ module lsc_tb_scoreboard (
       error("sts_tlast low on the second word of a record");
     record = {first_word, out_data};
 
-    // A record with the lost flag ends the overflow window
+    // The first record after the drops carries the lost flag, and every later one is exact
     if (overflow_window && record[61]) begin
       lost_seen = 1;
+      overflow_window = 0;
       kept = expected_base - overflow_first;
       fifo_records = kept;
       $display("note: %0d records kept in the status FIFO before the loss (TILES_PER_ROW = %0d)",
@@ -412,18 +380,11 @@ module lsc_tb_scoreboard (
         void'(expected.pop_front());
         expected_base++;
       end
-      if (expected_base != overflow_release || expected.size() == 0)
+      if (expected_base != overflow_release || expected.size() == 0) begin
         error($sformatf("lost record %s does not follow the release", describe(record)));
-      else begin
-        expected[0][61] = 1'b1;
-        if (record !== expected[0])
-          error($sformatf("record %s, expected %s", describe(record), describe(expected[0])));
-        records_checked++;
+        return;
       end
-      overflow_window = 0;
-      unspecified = 1;
-      pending = 0;
-      return;
+      expected[0][61] = 1'b1;
     end
 
     if (expected.size() == 0) begin
@@ -462,9 +423,9 @@ module lsc_tb_scoreboard (
   function automatic int lock_state(int t);
     int k;
     int start;
-    if (raw_frames == 0)
+    if (lines.frames == 0)
       return 0;
-    k = raw_frames - 1;
+    k = lines.frames - 1;
     if (k >= 1 && main_frames_done < k)
       return 1;
     start = frame_start[k % FRAMES];
@@ -483,7 +444,7 @@ module lsc_tb_scoreboard (
   function automatic void configuration_beat(int t);
     case (lock_state(t))
       1: begin
-        raise(PACKET, t, "configuration beat while the write bank is locked");
+        raise(CAUSE_PACKET, t, "configuration beat while the write bank is locked");
         return;
       end
       2: begin
@@ -501,7 +462,7 @@ module lsc_tb_scoreboard (
       write_bank[packet_count] = raw_tdata[15:0];
     packet_count++;
     if (packet_count == PACKET_BEATS + 1)
-      raise(PACKET, t, "packet longer than 47 beats");
+      raise(CAUSE_PACKET, t, "packet longer than 47 beats");
     if (raw_tlast) begin
       $display("note: cycle %0d: packet of %0d beats ends", t, packet_count);
       packet_open = 0;
@@ -509,54 +470,37 @@ module lsc_tb_scoreboard (
         bank_complete = 1;
         synced = 1;
       end else if (packet_count < PACKET_BEATS && synced)
-        raise(PACKET, t, "packet shorter than 47 beats");
+        raise(CAUSE_PACKET, t, "packet shorter than 47 beats");
     end
   endfunction
 
   function automatic void start_raw_frame(int t);
-    int k;
-    int width;
-    int height;
-    if (raw_frames >= 1 && lock_state(t) != 0) begin
+    if (lines.frames >= 1 && lock_state(t) != 0) begin
       undefined(t, "raw frame start before the copy of the previous frame");
       return;
     end
-    if (raw_frames - main_frames_done >= FRAMES - 1) begin
+    if (lines.frames - main_frames_done >= FRAMES - 1) begin
       error("bench: raw side too many frames ahead");
       return;
     end
-    k = raw_frames;
-    width = frame_width(write_bank);
-    height = frame_height(write_bank);
-    if (width < 16 || width > 2 * WORDS || width % 2 != 0 || height < 4 ||
-        tile_width(write_bank) < 8 || tile_width(write_bank) % 2 != 0 ||
-        tile_height(write_bank) < 2 ||
-        (width + tile_width(write_bank) - 1) / tile_width(write_bank) > 20 ||
-        (height + tile_height(write_bank) - 1) / tile_height(write_bank) > 256) begin
-      error("bench: frame geometry outside the range that every TILES_PER_ROW accepts");
+    if (!geometry_in_range(write_bank)) begin
+      error("bench: frame geometry outside the specified range or above 20 tiles per line");
       unspecified = 1;
       return;
     end
-    frame_regs[k % FRAMES] = write_bank;
-    frame_start[k % FRAMES] = t;
-    frame_base[k % FRAMES] = raw_next_seq;
+    frame_start[lines.frames % FRAMES] = t;
+    lines.start_frame(write_bank);
     if (!raw_armed)
       raw_arm_cycle = t;
     raw_armed = 1;
-    raw_frames++;
-    raw_line = 0;
-    raw_word = 0;
     raw_expect_start = 0;
   endfunction
 
   function automatic void pixel_beat(int t);
-    regs_t r;
-    int words;
-    int slot;
     if (packet_open) begin
       packet_open = 0;
       if (synced) begin
-        raise(PACKET, t, "pixel beat inside a packet");
+        raise(CAUSE_PACKET, t, "pixel beat inside a packet");
         return;
       end
     end
@@ -567,7 +511,7 @@ module lsc_tb_scoreboard (
         return;
     end else if (raw_expect_start) begin
       if (!raw_tuser[0]) begin
-        raise(RAW_FRAMING, t, "raw beat after the last line without a frame start");
+        raise(CAUSE_RAW_FRAMING, t, "raw beat after the last line without a frame start");
         return;
       end
       if (!bank_complete) begin
@@ -578,38 +522,21 @@ module lsc_tb_scoreboard (
       if (unspecified)
         return;
     end else if (raw_tuser[0]) begin
-      raise(RAW_FRAMING, t, "raw frame start inside a frame");
+      raise(CAUSE_RAW_FRAMING, t, "raw frame start inside a frame");
       return;
     end
 
-    r = frame_regs[(raw_frames - 1) % FRAMES];
-    words = frame_width(r) / 2;
-    if (raw_word == 0) begin
-      raw_seq = raw_next_seq;
-      raw_next_seq++;
-      slot = raw_seq % RING;
-      ring_tag[slot] = raw_seq;
-      ring_words[slot] = 0;
-      ring_line_words[slot] = words;
-      check_overrun(raw_seq, t);
+    if (lines.word == 0) begin
+      check_overrun(lines.next_seq, t);
       if (unspecified)
         return;
     end
-    if (raw_tlast !== (raw_word == words - 1)) begin
-      raise(RAW_FRAMING, t, "raw_tlast in the wrong place");
+    if (raw_tlast !== lines.last_word()) begin
+      raise(CAUSE_RAW_FRAMING, t, "raw_tlast in the wrong place");
       return;
     end
-    slot = raw_seq % RING;
-    ring_pixels[slot][raw_word] = raw_tdata;
-    ring_cycle[slot][raw_word] = t;
-    ring_words[slot] = raw_word + 1;
-    raw_word++;
-    if (raw_word == words) begin
-      raw_word = 0;
-      raw_line++;
-      if (raw_line == frame_height(r))
-        raw_expect_start = 1;
-    end
+    if (lines.store(raw_tdata, t))
+      raw_expect_start = 1;
   endfunction
 
   // Rule 3, with lines counted over all armed frames
@@ -625,44 +552,25 @@ module lsc_tb_scoreboard (
         exact_max_lead_lines++;
       return;
     end
-    words = ring_line_words[older % RING];
+    words = lines.words[older % RING];
     reached = (main_seq > older) || (main_seq == older && main_seq_words >= words - 11);
     if (reached)
       undefined(t, "raw line starts between the two bounds of rule 3");
     else
-      raise(OVERRUN, t, "raw line y+5 starts before main beat (y, Wd-12)");
+      raise(CAUSE_OVERRUN, t, "raw line y+5 starts before main beat (y, Wd-12)");
   endfunction
 
   // ====================================================================
   // Main tap
   // ====================================================================
 
-  function automatic logic [11:0] raw_pixel(int k, int x, int y, output bit missing);
-    regs_t r;
-    int xc;
-    int yc;
-    int seq;
-    int slot;
-    logic [23:0] pair;
-    r = frame_regs[k % FRAMES];
-    xc = (x < 0) ? 0 : (x >= frame_width(r)) ? frame_width(r) - 1 : x;
-    yc = (y < 0) ? 0 : (y >= frame_height(r)) ? frame_height(r) - 1 : y;
-    seq = frame_base[k % FRAMES] + yc;
-    slot = seq % RING;
-    missing = (ring_tag[slot] != seq) || (ring_words[slot] <= xc / 2);
-    pair = ring_pixels[slot][xc / 2];
-    return (xc % 2) ? pair[23:12] : pair[11:0];
-  endfunction
-
   function automatic void main_beat(int t);
     regs_t r;
     int words;
     int height;
-    int need_line;
-    int need_word;
-    int seq;
-    int slot;
-    int x;
+    int tile_w;
+    int tile_h;
+    int source;
     int column;
     int shadow;
     int seen;
@@ -670,11 +578,9 @@ module lsc_tb_scoreboard (
     int largest;
     int over [3];
     bit missing;
-    bit absent;
     bit error_beat;
     bit gross_beat;
-    logic [2:0][2:0][11:0] window;
-    logic [29:0] result;
+    logic [59:0] result;
     logic [63:0] record;
 
     // Arming and frame starts
@@ -690,16 +596,16 @@ module lsc_tb_scoreboard (
     end
     if (main_expect_start) begin
       if (!main_tuser) begin
-        raise(MAIN_FRAMING, t, "main beat after the last line without a frame start");
+        raise(CAUSE_MAIN_FRAMING, t, "main beat after the last line without a frame start");
         return;
       end
       main_frame++;
-      if (main_frame >= raw_frames) begin
-        raise(UNDERRUN, t, "main frame start before its raw frame");
+      if (main_frame >= lines.frames) begin
+        raise(CAUSE_UNDERRUN, t, "main frame start before its raw frame");
         return;
       end
       if (main_frame >= 1 && t < main_end[(main_frame - 1) % FRAMES] + GAP_CYCLES) begin
-        raise(UNDERRUN, t, "main frame gap below rule 2");
+        raise(CAUSE_UNDERRUN, t, "main frame gap below rule 2");
         return;
       end
       if (main_frame >= 1 && t == main_end[(main_frame - 1) % FRAMES] + GAP_CYCLES)
@@ -707,73 +613,63 @@ module lsc_tb_scoreboard (
       main_expect_start = 0;
       main_line = 0;
       main_word = 0;
-      main_seq = frame_base[main_frame % FRAMES];
+      main_seq = lines.base[main_frame % FRAMES];
       main_seq_words = 0;
       clear_tiles();
     end else if (main_tuser) begin
-      raise(MAIN_FRAMING, t, "main frame start inside a frame");
+      raise(CAUSE_MAIN_FRAMING, t, "main frame start inside a frame");
       return;
     end
 
-    r = frame_regs[main_frame % FRAMES];
+    r = lines.frame_regs(main_frame);
     words = frame_width(r) / 2;
     height = frame_height(r);
+    tile_w = field(r, REG_TILE_WIDTH);
+    tile_h = field(r, REG_TILE_HEIGHT);
     if (main_tlast !== (main_word == words - 1)) begin
-      raise(MAIN_FRAMING, t, "main_tlast in the wrong place");
+      raise(CAUSE_MAIN_FRAMING, t, "main_tlast in the wrong place");
       return;
     end
 
     // Rule 1
-    need_line = (main_line + 1 < height) ? main_line + 1 : height - 1;
-    need_word = (main_word + 1 < words) ? main_word + 1 : words - 1;
-    seq = frame_base[main_frame % FRAMES] + need_line;
-    slot = seq % RING;
-    if (ring_tag[slot] != seq || ring_words[slot] <= need_word ||
-        ring_cycle[slot][need_word] + LEAD_CYCLES > t) begin
-      raise(UNDERRUN, t, "main beat breaks rule 1");
+    source = lines.lead_cycle(main_frame, main_line, main_word);
+    if (source < 0 || source + LEAD_CYCLES > t) begin
+      raise(CAUSE_UNDERRUN, t, "main beat breaks rule 1");
       return;
     end
-    if (ring_cycle[slot][need_word] + LEAD_CYCLES == t)
+    if (source + LEAD_CYCLES == t)
       exact_lead_beats++;
 
     // Differences
-    largest = 0;
-    error_beat = 0;
-    gross_beat = 0;
-    over = '{0, 0, 0};
-    missing = 0;
-    for (int p = 0; p < 2; p++) begin
-      x = 2 * main_word + p;
-      for (int dy = 0; dy < 3; dy++)
-        for (int dx = 0; dx < 3; dx++) begin
-          window[dy][dx] = raw_pixel(main_frame, x + dx - 1, main_line + dy - 1, absent);
-          missing |= absent;
-        end
-      result = shadow_pixel(window, x[0], main_line[0], r);
-      for (int c = 0; c < 3; c++) begin
-        shadow = int'(result[c*10 +: 10]);
-        seen = int'(main_tdata[(p*3 + c)*10 +: 10]);
-        difference = (shadow > seen) ? shadow - seen : seen - shadow;
-        if (difference > largest)
-          largest = difference;
-        if (difference > tolerance(r, c)) begin
-          over[c]++;
-          error_beat = 1;
-        end
-        if (difference > gross_limit(r))
-          gross_beat = 1;
-      end
-    end
+    result = lines.shadow_beat(main_frame, main_line, main_word, missing);
     if (missing) begin
       error("bench: raw words of a checked beat are missing");
       return;
     end
+    largest = 0;
+    error_beat = 0;
+    gross_beat = 0;
+    over = '{0, 0, 0};
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 3; c++) begin
+        shadow = int'(result[(p*3 + c)*10 +: 10]);
+        seen = int'(main_tdata[(p*3 + c)*10 +: 10]);
+        difference = (shadow > seen) ? shadow - seen : seen - shadow;
+        if (difference > largest)
+          largest = difference;
+        if (difference > field(r, REG_TOL + c)) begin
+          over[c]++;
+          error_beat = 1;
+        end
+        if (difference > field(r, REG_GROSS))
+          gross_beat = 1;
+      end
     beats_checked++;
     if (gross_beat)
-      raise(GROSS, t, "difference above the gross limit");
+      raise(CAUSE_GROSS, t, "difference above the gross limit");
 
     // Tile of this beat
-    column = (2 * main_word) / tile_width(r);
+    column = (2 * main_word) / tile_w;
     for (int c = 0; c < 3; c++) begin
       tile_count[column][c] += over[c];
       if (tile_count[column][c] > 1023)
@@ -784,24 +680,24 @@ module lsc_tb_scoreboard (
 
     // Leaky bucket
     if (error_beat) begin
-      bucket += bucket_inc(r);
+      bucket += field(r, REG_BUCKET_INC);
       if (bucket > 65535)
         bucket = 65535;
-      if (bucket > bucket_limit(r))
-        raise(BUCKET, t, "bucket above its limit after an error beat");
+      if (bucket > field(r, REG_BUCKET_LIMIT))
+        raise(CAUSE_BUCKET, t, "bucket above its limit after an error beat");
     end
     if (main_word == words - 1) begin
-      bucket -= bucket_leak(r);
+      bucket -= field(r, REG_BUCKET_LEAK);
       if (bucket < 0)
         bucket = 0;
-      if (bucket > bucket_limit(r))
-        raise(BUCKET, t, "bucket above its limit after the leak");
+      if (bucket > field(r, REG_BUCKET_LIMIT))
+        raise(CAUSE_BUCKET, t, "bucket above its limit after the leak");
     end
 
     // Tile record
-    if ((main_line % tile_height(r) == tile_height(r) - 1 || main_line == height - 1) &&
-        (main_word == words - 1 || (2 * (main_word + 1)) / tile_width(r) != column)) begin
-      record[63:32] = {2'b01, 1'b0, 8'(main_line / tile_height(r)), 6'(column), 5'b0,
+    if ((main_line % tile_h == tile_h - 1 || main_line == height - 1) &&
+        (main_word == words - 1 || (2 * (main_word + 1)) / tile_w != column)) begin
+      record[63:32] = {2'b01, 1'b0, 8'(main_line / tile_h), 6'(column), 5'b0,
                        10'(tile_max[column])};
       record[31:0]  = {2'b00, 10'(tile_count[column][2]), 10'(tile_count[column][1]),
                        10'(tile_count[column][0])};
@@ -814,24 +710,22 @@ module lsc_tb_scoreboard (
     end
 
     // Position
-    main_word++;
-    main_seq_words = main_word;
-    if (main_word == words) begin
-      main_seq_end[main_seq % RING] = t;
-      main_seq_done = main_seq + 1;
-      main_seq++;
-      main_seq_words = 0;
-      main_word = 0;
-      main_line++;
-      if (main_line == height) begin
-        record[63:32] = {2'b10, 1'b0, 8'(frame_number), 12'b0, causes};
-        record[31:0]  = {16'b0, 16'(bucket)};
-        push_record(record);
-        frame_number = (frame_number + 1) % 256;
-        main_end[main_frame % FRAMES] = t;
-        main_frames_done = main_frame + 1;
-        main_expect_start = 1;
-      end
+    if (!advance_word(main_line, main_word, r)) begin
+      main_seq_words = main_word;
+      return;
+    end
+    main_seq_end[main_seq % RING] = t;
+    main_seq_done = main_seq + 1;
+    main_seq++;
+    main_seq_words = 0;
+    if (main_line == height) begin
+      record[63:32] = {2'b10, 1'b0, 8'(frame_number), 12'b0, causes};
+      record[31:0]  = {16'b0, 16'(bucket)};
+      push_record(record);
+      frame_number = (frame_number + 1) % 256;
+      main_end[main_frame % FRAMES] = t;
+      main_frames_done = main_frame + 1;
+      main_expect_start = 1;
     end
   endfunction
 

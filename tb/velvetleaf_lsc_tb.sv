@@ -12,15 +12,6 @@ module velvetleaf_lsc_tb;
   localparam int PATTERN_EXTREME = 2;
   localparam int PATTERN_MID     = 3;
 
-  localparam int GROSS        = 0;
-  localparam int BUCKET       = 1;
-  localparam int UNDERRUN     = 2;
-  localparam int OVERRUN      = 3;
-  localparam int RAW_FRAMING  = 5;
-  localparam int MAIN_FRAMING = 6;
-  localparam int PACKET       = 7;
-  localparam int OVERFLOW     = 8;
-
   // ====================================================================
   // Clock, reset and ports
   // ====================================================================
@@ -74,41 +65,9 @@ module velvetleaf_lsc_tb;
     .scan_out    (scan_out)
   );
 
-  lsc_tb_main_pipe main_pipe (
-    .clk         (clk),
-    .cycle       (cycle),
-    .raw_tvalid  (raw_tvalid),
-    .raw_tready  (raw_tready),
-    .raw_tdata   (raw_tdata),
-    .raw_tuser   (raw_tuser),
-    .raw_tlast   (raw_tlast),
-    .main_tvalid (main_tvalid),
-    .main_tready (main_tready),
-    .main_tdata  (main_tdata),
-    .main_tuser  (main_tuser),
-    .main_tlast  (main_tlast)
-  );
+  lsc_tb_main_pipe main_pipe (.*);
 
-  lsc_tb_scoreboard scoreboard (
-    .clk         (clk),
-    .cycle       (cycle),
-    .rst_n       (rst_n),
-    .raw_tvalid  (raw_tvalid),
-    .raw_tready  (raw_tready),
-    .raw_tdata   (raw_tdata),
-    .raw_tuser   (raw_tuser),
-    .raw_tlast   (raw_tlast),
-    .main_tvalid (main_tvalid),
-    .main_tready (main_tready),
-    .main_tdata  (main_tdata),
-    .main_tuser  (main_tuser),
-    .main_tlast  (main_tlast),
-    .sts_tvalid  (sts_tvalid),
-    .sts_tready  (sts_tready),
-    .sts_tdata   (sts_tdata),
-    .sts_tlast   (sts_tlast),
-    .fault       (fault)
-  );
+  lsc_tb_scoreboard scoreboard (.*);
 
   // Every stimulus changes at the falling edge, and outputs are sampled there too
   initial begin
@@ -307,7 +266,8 @@ module velvetleaf_lsc_tb;
     raw_packet_beat = -1;
   end
 
-  task automatic raw_idle();
+  // Junk on every raw input, with raw_tvalid low
+  task automatic raw_junk();
     logic [31:0] junk;
     junk = random32();
     raw_tvalid <= 0;
@@ -315,6 +275,18 @@ module velvetleaf_lsc_tb;
     raw_tdata  <= junk[23:0];
     raw_tuser  <= junk[25:24];
     raw_tlast  <= junk[26];
+  endtask
+
+  task automatic raw_offer(logic ready, logic [23:0] data, logic [1:0] user, logic last);
+    raw_tvalid <= 1;
+    raw_tready <= ready;
+    raw_tdata  <= data;
+    raw_tuser  <= user;
+    raw_tlast  <= last;
+  endtask
+
+  task automatic raw_idle();
+    raw_junk();
     @(negedge clk);
   endtask
 
@@ -322,35 +294,21 @@ module velvetleaf_lsc_tb;
   task automatic raw_send(logic [23:0] data, logic [1:0] user, logic last);
     int length;
     bit ready_low;
-    logic [31:0] junk;
     if (raw_stall_percent > 0 && random32() % 100 < raw_stall_percent) begin
       length = random_between(1, raw_stall_max);
       ready_low = (raw_stall_style == 1) || (raw_stall_style == 2 && random32() % 2 == 1);
       repeat (length) begin
-        if (ready_low) begin
-          raw_tvalid <= 1;
-          raw_tready <= 0;
-          raw_tdata  <= data;
-          raw_tuser  <= user;
-          raw_tlast  <= last;
-          @(negedge clk);
-        end else
-          raw_idle();
+        if (ready_low)
+          raw_offer(0, data, user, last);
+        else
+          raw_junk();
+        @(negedge clk);
       end
     end
-    raw_tvalid <= 1;
-    raw_tready <= 1;
-    raw_tdata  <= data;
-    raw_tuser  <= user;
-    raw_tlast  <= last;
+    raw_offer(1, data, user, last);
     raw_last_cycle = cycle;
     @(negedge clk);
-    junk = random32();
-    raw_tvalid <= 0;
-    raw_tready <= junk[31];
-    raw_tdata  <= junk[23:0];
-    raw_tuser  <= junk[25:24];
-    raw_tlast  <= junk[26];
+    raw_junk();
   endtask
 
   // Rule 3: the first beat of line g follows the last main beat of line g - 5
@@ -372,6 +330,8 @@ module velvetleaf_lsc_tb;
   task automatic send_packet(regs_t r, int beats, int pixel_at);
     regs_t sent;
     logic [31:0] junk;
+    if (!geometry_in_range(r))
+      fail("bench: packet geometry outside the specified range or above 20 tiles per line");
     sent = add_junk(r, random32());
     raw_wait_unlock();
     for (int k = 0; k < beats; k++) begin
@@ -512,11 +472,21 @@ module velvetleaf_lsc_tb;
     push_command(COMMAND_PACKET, r, beats, pixel_at);
   endfunction
 
-  // Returns the frame's index, by which errors are placed
+  // Frame without a packet. Returns its index, by which errors are placed.
   function automatic int frame(regs_t r, int pattern);
     push_command(COMMAND_FRAME, r, 0, pattern);
     raw_frames_queued++;
     return raw_frames_queued - 1;
+  endfunction
+
+  // Frames that each follow their own packet. Returns the first one's index.
+  function automatic int frames(regs_t r, int pattern, int count = 1);
+    for (int i = 0; i < count; i++) begin
+      push_command(COMMAND_PACKET, r, PACKET_BEATS, -1);
+      push_command(COMMAND_FRAME, r, 0, pattern);
+    end
+    raw_frames_queued += count;
+    return raw_frames_queued - count;
   endfunction
 
   initial begin
@@ -570,16 +540,7 @@ module velvetleaf_lsc_tb;
     $display("phase %s at cycle %0d", name, cycle);
     raw_defaults();
     main_pipe.flush();
-    main_pipe.lead_extra = 0;
-    main_pipe.frame_gap = GAP_CYCLES;
-    main_pipe.latency = 0;
-    main_pipe.line_gap = 0;
-    main_pipe.line_start_stall = 0;
-    main_pipe.frame_end_stall = 0;
-    main_pipe.stall_percent = 0;
-    main_pipe.short_frame = -1;
-    main_pipe.framing_frame = -1;
-    main_pipe.channel_error_frame = -1;
+    main_pipe.defaults();
     raw_lines_sent = 0;
     sts_mode = 0;
     reset_pulse(4);
@@ -624,18 +585,14 @@ module velvetleaf_lsc_tb;
     new_phase("clean");
     main_pipe.lead_extra = 3;
     r = make_regs(64, 8, 16, 4, 0);
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     r = make_regs(96, 12, 8, 4, 2);
-    packet(r);
-    void'(frame(r, PATTERN_MID));
+    void'(frames(r, PATTERN_MID));
     r = make_regs(128, 10, 24, 3, 1);
     r[REG_GAIN] = 16'd1023;
-    packet(r);
-    void'(frame(r, PATTERN_EXTREME));
-    r = make_regs(40, 6, 10, 2, 1);
-    packet(r);
-    void'(frame(r, PATTERN_SKY));
+    void'(frames(r, PATTERN_EXTREME));
+    r = make_regs(40, 8, 10, 2, 1);
+    void'(frames(r, PATTERN_SKY));
     end_phase("clean");
     expect_clean("clean");
     if (scoreboard.nonzero_tiles != 0)
@@ -653,8 +610,7 @@ module velvetleaf_lsc_tb;
         r = make_regs(64, 8, 16, 4, 1);
       else
         r = make_regs(48, 10, 12, 3, 2);
-      packet(r);
-      void'(frame(r, PATTERN_RANDOM));
+      void'(frames(r, PATTERN_RANDOM));
     end
   endfunction
 
@@ -699,8 +655,7 @@ module velvetleaf_lsc_tb;
     r[REG_GROSS] = 16'd200;
     r[REG_BUCKET_LIMIT] = 16'hffff;
     main_pipe.random_errors(raw_frames_queued, raw_frames_queued, 4, 1, 200);
-    packet(r);
-    void'(frame(r, PATTERN_MID));
+    void'(frames(r, PATTERN_MID));
     end_phase("stalls with errors");
     if (fault !== 1'b0)
       fail("stalls: fault high after errors below the gross limit");
@@ -728,42 +683,33 @@ module velvetleaf_lsc_tb;
     new_phase("late packets");
     r = make_regs(64, 12, 16, 4, 0);
     r[REG_GAIN] = 16'd512;
-    for (int c = 0; c < 3; c++)
-      r[REG_TOL + c] = 16'd4;
-    r[REG_GROSS] = 16'd64;
+    r = with_limits(r, 4, 64);
     error_grid(raw_frames_queued, 64, 12, 6);
-    packet(r);
-    void'(frame(r, PATTERN_MID));
+    void'(frames(r, PATTERN_MID));
 
     // After the main frame has ended, ending right at the frame start
     wait_main_done();
     wait_cycles(5);
     r[REG_GAIN] = 16'd384;
-    for (int c = 0; c < 3; c++)
-      r[REG_TOL + c] = 16'd8;
-    r[REG_GROSS] = 16'd8;
+    r = with_limits(r, 8, 8);
     for (int i = 0; i < 33; i++)
       r[REG_KNOT + i] = 16'((i * i > 1023) ? 1023 : i * i);
     error_grid(raw_frames_queued, 64, 12, 6);
-    packet(r);
-    void'(frame(r, PATTERN_MID));
+    void'(frames(r, PATTERN_MID));
 
     // Straddling the end of the main frame
     r[REG_GAIN + 2] = 16'd700;
-    for (int c = 0; c < 3; c++)
-      r[REG_TOL + c] = 16'd3;
-    r[REG_GROSS] = 16'd10;
+    r = with_limits(r, 3, 10);
     for (int i = 0; i < 33; i++)
       r[REG_KNOT + i] = 16'(1023 - 31 * i);
     error_grid(raw_frames_queued, 64, 12, 9);
-    packet(r);
-    void'(frame(r, PATTERN_MID));
+    void'(frames(r, PATTERN_MID));
     end_phase("late packets");
     expect_clean("late packets");
 
     // Reset released inside a packet: its tail is dropped silently, the next packet counts
     $display("phase reset inside a packet at cycle %0d", cycle);
-    bad = make_regs(32, 6, 8, 2, 2);
+    bad = make_regs(32, 8, 8, 2, 2);
     r = make_regs(64, 8, 16, 4, 1);
     records = scoreboard.records_checked;
     fork
@@ -774,8 +720,7 @@ module velvetleaf_lsc_tb;
       end
     join_none
     packet(bad);
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     end_phase("reset inside a packet");
     expect_clean("reset inside a packet");
     if (scoreboard.records_checked != records + 9)
@@ -785,8 +730,7 @@ module velvetleaf_lsc_tb;
     new_phase("frame before any packet");
     records = scoreboard.records_checked;
     void'(frame(r, PATTERN_RANDOM));
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     end_phase("frame before any packet");
     expect_clean("frame before any packet");
     if (scoreboard.records_checked != records + 9)
@@ -796,30 +740,29 @@ module velvetleaf_lsc_tb;
     new_phase("short packet");
     packet(r);
     packet(r, PACKET_BEATS - 1);
-    expect_cause("short packet", PACKET);
+    expect_cause("short packet", CAUSE_PACKET);
 
     // A long packet before synchronization
     new_phase("long packet");
     packet(r, PACKET_BEATS + 1);
-    expect_cause("long packet", PACKET);
+    expect_cause("long packet", CAUSE_PACKET);
 
     // A pixel beat inside a packet
     new_phase("pixel beat inside a packet");
     packet(r);
     packet(r, PACKET_BEATS, 10);
-    expect_cause("pixel beat inside a packet", PACKET);
+    expect_cause("pixel beat inside a packet", CAUSE_PACKET);
 
     // A configuration beat while the bank is locked: the main side is still on the previous frame
     new_phase("locked bank");
     main_pipe.lead_extra = 100;
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     packet(r);
     raw_config_frame = raw_frames_queued;
     raw_config_line = 0;
     raw_config_word = 4;
     void'(frame(r, PATTERN_RANDOM));
-    expect_cause("locked bank", PACKET);
+    expect_cause("locked bank", CAUSE_PACKET);
   endtask
 
   // ====================================================================
@@ -849,8 +792,7 @@ module velvetleaf_lsc_tb;
     main_pipe.add_error(index, 12, 4, 2, 5);
     main_pipe.add_error(index, 13, 4, 2, 6);
     main_pipe.add_error(index, 30, 10, 2, 1000);
-    packet(r);
-    void'(frame(r, PATTERN_EXTREME));
+    void'(frames(r, PATTERN_EXTREME));
 
     // Errors up to the gross limit, a leak that empties the bucket
     r = make_regs(64, 8, 16, 4, 2);
@@ -859,8 +801,7 @@ module velvetleaf_lsc_tb;
     r[REG_BUCKET_LEAK]  = 16'd40000;
     r[REG_BUCKET_LIMIT] = 16'hffff;
     main_pipe.random_errors(raw_frames_queued, raw_frames_queued, 5, 1, 64);
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
 
     // Twenty tile columns, four lines each, errors in every tile
     r = make_regs(160, 8, 8, 4, 1);
@@ -868,8 +809,7 @@ module velvetleaf_lsc_tb;
     r[REG_BUCKET_LEAK]  = 16'hffff;
     r[REG_BUCKET_LIMIT] = 16'hffff;
     main_pipe.random_errors(raw_frames_queued, raw_frames_queued, 4, 1, 300);
-    packet(r);
-    void'(frame(r, PATTERN_MID));
+    void'(frames(r, PATTERN_MID));
     end_phase("counts");
     expect_clean("counts");
 
@@ -882,23 +822,20 @@ module velvetleaf_lsc_tb;
     index = raw_frames_queued;
     for (int i = 0; i < 5; i++)
       main_pipe.add_error(index, 6 + 10 * i, 1 + i, i % 3, 30);
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     wait_main_done();
     wait_cycles(20);
-    if (scoreboard.causes[BUCKET] || fault !== 1'b0)
+    if (scoreboard.causes[CAUSE_BUCKET] || fault !== 1'b0)
       fail("bucket: fault with the level equal to the limit");
     main_pipe.add_error(index + 1, 33, 2, 1, 40);
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     raw_sync();
     r[REG_BUCKET_INC]  = 16'd1;
     r[REG_BUCKET_LEAK] = 16'd150;
     main_pipe.random_errors(raw_frames_queued, raw_frames_queued, 3, 1, 200);
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     end_phase("bucket");
-    expect_cause("bucket", BUCKET);
+    expect_cause("bucket", CAUSE_BUCKET);
 
     // Gross limit: a difference equal to it passes, one above it faults 3 cycles later
     new_phase("gross");
@@ -909,42 +846,35 @@ module velvetleaf_lsc_tb;
     main_pipe.add_error(index, 20, 5, 1, 49);
     main_pipe.add_error(index, 63, 7, 2, 50);
     main_pipe.add_error(index + 1, 21, 3, 1, 51);
-    packet(r);
-    void'(frame(r, PATTERN_MID));
-    packet(r);
-    void'(frame(r, PATTERN_MID));
+    void'(frames(r, PATTERN_MID, 2));
     main_pipe.random_errors(index + 2, index + 2, 3, 1, 300);
-    packet(r);
-    void'(frame(r, PATTERN_MID));
+    void'(frames(r, PATTERN_MID));
     end_phase("gross");
-    expect_cause("gross", GROSS);
+    expect_cause("gross", CAUSE_GROSS);
 
     // Raw line end one word early
     new_phase("raw framing");
     r = make_regs(64, 8, 16, 4, 0);
     raw_tlast_error_frame = raw_frames_queued;
     raw_tlast_error_line = 2;
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    expect_cause("raw framing", RAW_FRAMING);
+    void'(frames(r, PATTERN_RANDOM));
+    expect_cause("raw framing", CAUSE_RAW_FRAMING);
 
     // Main line end one word early
     new_phase("main framing, line end");
     main_pipe.framing_frame = raw_frames_queued;
     main_pipe.framing_line = 1;
     main_pipe.framing_kind = 1;
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    expect_cause("main framing, line end", MAIN_FRAMING);
+    void'(frames(r, PATTERN_RANDOM));
+    expect_cause("main framing, line end", CAUSE_MAIN_FRAMING);
 
     // Main frame start in the middle of a line
     new_phase("main framing, frame start");
     main_pipe.framing_frame = raw_frames_queued;
     main_pipe.framing_line = 2;
     main_pipe.framing_kind = 2;
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    expect_cause("main framing, frame start", MAIN_FRAMING);
+    void'(frames(r, PATTERN_RANDOM));
+    expect_cause("main framing, frame start", CAUSE_MAIN_FRAMING);
   endtask
 
   // ====================================================================
@@ -966,18 +896,12 @@ module velvetleaf_lsc_tb;
         main_pipe.frame_end_stall = 0;
       end
     join_none
-    for (int i = 0; i < 2; i++) begin
-      packet(r);
-      void'(frame(r, PATTERN_RANDOM));
-    end
+    void'(frames(r, PATTERN_RANDOM, 2));
 
     // The raw side waits for the main side, so that priming starts from an empty line buffer
     wait_main_done();
     wait_cycles(20);
-    for (int i = 0; i < 2; i++) begin
-      packet(r);
-      void'(frame(r, PATTERN_RANDOM));
-    end
+    void'(frames(r, PATTERN_RANDOM, 2));
     end_phase("minimum lead");
     expect_clean("minimum lead");
     if (scoreboard.exact_gap_frames < 1)
@@ -990,10 +914,7 @@ module velvetleaf_lsc_tb;
     $display("phase maximum lead at cycle %0d", cycle);
     main_pipe.line_start_stall = 60;
     r = make_regs(64, 12, 16, 4, 2);
-    for (int i = 0; i < 2; i++) begin
-      packet(r);
-      void'(frame(r, PATTERN_RANDOM));
-    end
+    void'(frames(r, PATTERN_RANDOM, 2));
     end_phase("maximum lead");
     expect_clean("maximum lead");
     if (scoreboard.exact_max_lead_lines < 8)
@@ -1007,9 +928,8 @@ module velvetleaf_lsc_tb;
     main_pipe.short_line = 0;
     main_pipe.short_word = 0;
     main_pipe.short_by = 1;
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    expect_cause("underrun at priming", UNDERRUN);
+    void'(frames(r, PATTERN_RANDOM));
+    expect_cause("underrun at priming", CAUSE_UNDERRUN);
 
     // A beat in mid-frame one cycle early after a raw stall
     new_phase("underrun in a line");
@@ -1022,28 +942,23 @@ module velvetleaf_lsc_tb;
     main_pipe.short_line = 2;
     main_pipe.short_word = 5;
     main_pipe.short_by = 1;
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    expect_cause("underrun in a line", UNDERRUN);
+    void'(frames(r, PATTERN_RANDOM));
+    expect_cause("underrun in a line", CAUSE_UNDERRUN);
 
     // Frame gap one cycle short of rule 2
     new_phase("frame gap");
     main_pipe.frame_end_stall = 100;
     main_pipe.frame_gap = GAP_CYCLES - 1;
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    expect_cause("frame gap", UNDERRUN);
+    void'(frames(r, PATTERN_RANDOM, 2));
+    expect_cause("frame gap", CAUSE_UNDERRUN);
 
     // Raw line y + 5 before main beat (y, Wd - 12)
     new_phase("overrun");
     r = make_regs(64, 12, 16, 4, 0);
     raw_gate_lines = 6;
     main_pipe.line_start_stall = 120;
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    expect_cause("overrun", OVERRUN);
+    void'(frames(r, PATTERN_RANDOM));
+    expect_cause("overrun", CAUSE_OVERRUN);
   endtask
 
   // ====================================================================
@@ -1057,11 +972,8 @@ module velvetleaf_lsc_tb;
     raw_line_stall_max = 60;
     main_pipe.latency = 32 + 690 + 40;
     main_pipe.line_gap = 690;
-    r = make_regs(64, 6, 16, 2, 1);
-    for (int i = 0; i < 2; i++) begin
-      packet(r);
-      void'(frame(r, PATTERN_RANDOM));
-    end
+    r = make_regs(64, 8, 16, 2, 1);
+    void'(frames(r, PATTERN_RANDOM, 2));
     end_phase("horizontal blanking");
     expect_clean("horizontal blanking");
     if (scoreboard.exact_lead_beats == 0)
@@ -1072,6 +984,10 @@ module velvetleaf_lsc_tb;
   // borders: single errors on every edge and corner
   // ====================================================================
 
+  function automatic regs_t border_regs(int width, int height, int tile_w, int tile_h, int curve);
+    return with_limits(make_regs(width, height, tile_w, tile_h, curve), 12, 100);
+  endfunction
+
   function automatic void border_error(int index, int x, int y, int channel);
     main_pipe.add_error(index, x, y, channel, random_between(13, 30));
   endfunction
@@ -1081,11 +997,7 @@ module velvetleaf_lsc_tb;
     int index;
     new_phase("borders");
 
-    r = make_regs(48, 12, 8, 4, 1);
-    for (int c = 0; c < 3; c++)
-      r[REG_TOL + c] = 16'd12;
-    r[REG_GROSS] = 16'd100;
-    index = raw_frames_queued;
+    index = frames(border_regs(48, 12, 8, 4, 1), PATTERN_SKY);
     border_error(index, 0, 0, 0);
     border_error(index, 47, 0, 1);
     border_error(index, 0, 11, 1);
@@ -1102,14 +1014,8 @@ module velvetleaf_lsc_tb;
     border_error(index, 0, 6, 1);
     border_error(index, 47, 5, 0);
     border_error(index, 47, 6, 2);
-    packet(r);
-    void'(frame(r, PATTERN_SKY));
 
-    r = make_regs(50, 11, 8, 4, 2);
-    for (int c = 0; c < 3; c++)
-      r[REG_TOL + c] = 16'd12;
-    r[REG_GROSS] = 16'd100;
-    index = raw_frames_queued;
+    index = frames(border_regs(50, 11, 8, 4, 2), PATTERN_SKY);
     border_error(index, 0, 0, 1);
     border_error(index, 49, 0, 0);
     border_error(index, 0, 10, 2);
@@ -1120,39 +1026,29 @@ module velvetleaf_lsc_tb;
     border_error(index, 24, 10, 1);
     border_error(index, 0, 7, 0);
     border_error(index, 49, 8, 1);
-    packet(r);
-    void'(frame(r, PATTERN_SKY));
 
-    r = make_regs(16, 4, 8, 2, 1);
-    for (int c = 0; c < 3; c++)
-      r[REG_TOL + c] = 16'd12;
-    r[REG_GROSS] = 16'd100;
-    index = raw_frames_queued;
+    // Smallest frame and tiles
+    r = border_regs(32, 8, 8, 2, 1);
+    index = frames(r, PATTERN_EXTREME);
     border_error(index, 0, 0, 2);
-    border_error(index, 15, 0, 1);
-    border_error(index, 0, 3, 0);
-    border_error(index, 15, 3, 2);
-    packet(r);
-    void'(frame(r, PATTERN_EXTREME));
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    border_error(index, 31, 0, 1);
+    border_error(index, 0, 7, 0);
+    border_error(index, 31, 7, 2);
+    void'(frames(r, PATTERN_RANDOM));
 
     end_phase("borders");
     expect_clean("borders");
     if (scoreboard.nonzero_tiles != 25)
-      fail($sformatf("borders: %0d tiles with counts, 25 errors injected", scoreboard.nonzero_tiles));
+      fail($sformatf("borders: %0d tiles with counts, 25 expected", scoreboard.nonzero_tiles));
 
-    // Minimum frames until the frame number wraps, with an error in a random corner of each
+    // Smallest frames until the frame number wraps, with an error in a corner of each
     $display("phase frame number wrap at cycle %0d", cycle);
-    r = make_regs(16, 4, 8, 4, 2);
+    r = make_regs(32, 8, 16, 8, 2);
     r[REG_GROSS] = 16'd1023;
     r[REG_BUCKET_LIMIT] = 16'hffff;
-    for (int i = 0; i < 257; i++) begin
-      main_pipe.add_error(raw_frames_queued, (i % 2) * 15, ((i / 2) % 2) * 3, i % 3,
+    for (int i = 0; i < 257; i++)
+      main_pipe.add_error(frames(r, PATTERN_RANDOM), (i % 2) * 31, ((i / 2) % 2) * 7, i % 3,
                           random_between(20, 900));
-      packet(r);
-      void'(frame(r, PATTERN_RANDOM));
-    end
     end_phase("frame number wrap");
     expect_clean("frame number wrap");
   endtask
@@ -1191,13 +1087,9 @@ module velvetleaf_lsc_tb;
         sts_mode = 0;
       end
     join_none
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     r = make_regs(64, 12, 16, 4, 2);
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM, 2));
     end_phase("reset in mid-traffic");
     expect_clean("reset in mid-traffic");
     check_first_cycle("reset in mid-traffic", 1, 1);
@@ -1223,10 +1115,7 @@ module velvetleaf_lsc_tb;
         first_cycle = cycle + 2;
       end
     join_none
-    for (int i = 0; i < 3; i++) begin
-      packet(r);
-      void'(frame(r, PATTERN_RANDOM));
-    end
+    void'(frames(r, PATTERN_RANDOM, 3));
     end_phase("reset between frame starts");
     expect_clean("reset between frame starts");
     check_first_cycle("reset between frame starts", 0, 1);
@@ -1237,8 +1126,7 @@ module velvetleaf_lsc_tb;
     r = make_regs(64, 8, 16, 4, 2);
     push_command(COMMAND_RUN, r, 9, 0);
     void'(frame(r, PATTERN_RANDOM));
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     end_phase("configuration beat in the first cycle");
     expect_clean("configuration beat in the first cycle");
     check_first_cycle("configuration beat in the first cycle", 1, 0);
@@ -1253,6 +1141,7 @@ module velvetleaf_lsc_tb;
   task automatic test_backpressure();
     regs_t r;
     int index;
+    int records;
     new_phase("backpressure within the limit");
     r = make_regs(160, 8, 8, 2, 1);
     r[REG_GROSS]        = 16'd1023;
@@ -1279,16 +1168,16 @@ module velvetleaf_lsc_tb;
         sts_mode = 0;
       end
     join_none
-    for (int i = 0; i < 2; i++) begin
-      packet(r);
-      void'(frame(r, PATTERN_RANDOM));
-    end
+    void'(frames(r, PATTERN_RANDOM, 2));
     end_phase("backpressure within the limit");
     expect_clean("backpressure within the limit");
 
-    // A whole frame of 81 records: the FIFO keeps T + 1, the next record carries the lost flag
+    // A whole frame of 81 records: the FIFO keeps T + 1 and drops the rest. The first record
+    // of the next frame carries the lost flag, and that frame is checked in full.
     $display("phase status overflow at cycle %0d", cycle);
     index = raw_frames_queued;
+    records = scoreboard.records_checked;
+    main_pipe.random_errors(index, index + 1, 3, 1, 400);
     fork
       begin
         while (!(main_pipe.frame == index && scoreboard.pending == 0))
@@ -1303,18 +1192,18 @@ module velvetleaf_lsc_tb;
         overflow_released = 1;
       end
     join_none
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
+    void'(frames(r, PATTERN_RANDOM));
     raw_sync();
     while (!overflow_released)
       @(negedge clk);
-    packet(r);
-    void'(frame(r, PATTERN_RANDOM));
-    wait_main_done();
-    wait_cycles(300);
+    void'(frames(r, PATTERN_RANDOM));
+    end_phase("status overflow");
     if (!scoreboard.lost_seen)
       fail("status overflow: no record carried the lost flag");
-    if (fault !== 1'b1)
+    else if (scoreboard.records_checked != records + scoreboard.fifo_records + 81)
+      fail($sformatf("status overflow: %0d records checked, %0d kept and 81 after the loss expected",
+                     scoreboard.records_checked - records, scoreboard.fifo_records));
+    if (!scoreboard.causes[CAUSE_OVERFLOW] || fault !== 1'b1)
       fail("status overflow: fault low");
   endtask
 
@@ -1325,12 +1214,9 @@ module velvetleaf_lsc_tb;
   task automatic test_workload();
     regs_t r;
     new_phase("workload");
-    r = make_regs(1920, 6, 96, 2, 1);
+    r = make_regs(1920, 8, 96, 2, 1);
     main_pipe.reset_line_periods();
-    for (int i = 0; i < 2; i++) begin
-      packet(r);
-      void'(frame(r, PATTERN_MID));
-    end
+    void'(frames(r, PATTERN_MID, 2));
     end_phase("workload");
     expect_clean("workload");
     $display("FIGURE line_cycles %0d", main_pipe.line_period_max);
@@ -1363,9 +1249,8 @@ module velvetleaf_lsc_tb;
   task automatic replay_model();
     regs_t packet_regs;
     regs_t last_packet;
+    regs_t frame_regs;
     int packet_beats;
-    int words;
-    int height;
     int line;
     int word;
     int count;
@@ -1374,13 +1259,12 @@ module velvetleaf_lsc_tb;
     logic [27:0] beat;
     packet_regs = default_regs(1920, 1080, 64, 64);
     last_packet = packet_regs;
+    frame_regs = packet_regs;
     packet_beats = 0;
     previous_config = 0;
     in_frame = 0;
     line = 0;
     word = 0;
-    words = 1;
-    height = 1;
     count = 0;
     while (count < MODEL_BEATS && model_raw[count] != 28'hfff_ffff) begin
       beat = model_raw[count];
@@ -1399,8 +1283,7 @@ module velvetleaf_lsc_tb;
         previous_config = 0;
         if (beat[25]) begin
           main_pipe.params_queue.push_back(last_packet);
-          words = frame_width(last_packet) / 2;
-          height = frame_height(last_packet);
+          frame_regs = last_packet;
           in_frame = 1;
           line = 0;
           word = 0;
@@ -1413,15 +1296,10 @@ module velvetleaf_lsc_tb;
         raw_frames_sent++;
         raw_frame_start_cycle = raw_last_cycle;
       end
-      if (!beat[26] && in_frame) begin
-        word++;
-        if (word == words) begin
-          word = 0;
-          line++;
-          raw_lines_sent++;
-          if (line == height)
-            in_frame = 0;
-        end
+      if (!beat[26] && in_frame && advance_word(line, word, frame_regs)) begin
+        raw_lines_sent++;
+        if (line == frame_height(frame_regs))
+          in_frame = 0;
       end
       count++;
     end
