@@ -26,7 +26,11 @@ set_timing_derate -late  1.05 -net_delay
 # Port drivers and loads
 # ======================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing model of the block is written without the driving cell,
+# which write_timing_model would otherwise add into every input arc.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 

@@ -19,7 +19,7 @@ PYDB     = openroad -no_splash -exit -python
 
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place check-floorplan image clean FORCE
+.PHONY: all synth floorplan scan pdn place cts groute droute finish views check-floorplan image image-routed clean FORCE
 
 all: place
 
@@ -55,6 +55,15 @@ SETTINGS_place     = PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_PORT \
                      SLEW_MARGIN CAP_MARGIN \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_SDC DONT_USE_CELLS MACRO_MASTER \
                      BEAT_REGISTERS ADVANCE_NETS
+SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+                     SRAM_CLOCK_BUFFER SRAM_CLOCK_SPACING CLOCK_SLEW_LIMIT FLOW_MAX_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN \
+                     FLOW_SDC DONT_USE_CELLS MACRO_MASTER BEAT_REGISTERS ADVANCE_NETS
+SETTINGS_droute    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS ANTENNA_MARGIN
+SETTINGS_finish    = FILL_CELLS CELL_LEF MACRO_LEFS TECH_LEF CELL_GDS MACRO_GDS LAYER_MAP
+SETTINGS_views     = RCX_RULES SLOW_CAP_SCALE FAST_CAP_SCALE VIEW_SDC FILL_CELLS
+SETTINGS_groute    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_GCELL METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT \
+                     FLOW_MAX_SLEW SLEW_MARGIN CAP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN ANTENNA_MARGIN \
+                     FLOW_SDC DONT_USE_CELLS MACRO_MASTER BEAT_REGISTERS ADVANCE_NETS
 
 COMMON   = $(call stamp,flow/load.tcl) $(STAMPS)/common.settings
 SETTINGS_common = THREADS SLOW_CELL_LIB FAST_CELL_LIB SLOW_MACRO_LIBS FAST_MACRO_LIBS RC_SETTINGS
@@ -69,17 +78,35 @@ FLOORPLAN_ODB = $(B)/floorplan/$(TOP).odb
 SCAN_ODB      = $(B)/scan/$(TOP).odb
 PDN_ODB       = $(B)/pdn/$(TOP).odb
 PLACE_ODB     = $(B)/place/$(TOP).odb
+CTS_ODB       = $(B)/cts/$(TOP).odb
+GROUTE_ODB    = $(B)/groute/$(TOP).odb
+DROUTE_ODB    = $(B)/droute/$(TOP).odb
+FINISH_ODB    = $(B)/finish/$(TOP).odb
+FINISH_GDS    = $(B)/finish/$(TOP).gds
+VIEWS_DIR     = $(B)/views
+VIEWS         = $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
+                $(TOP)_slow.lib $(TOP)_fast.lib func.sdc shift.sdc $(TOP).sdc)
 
 synth:     $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
 scan:      $(SCAN_ODB)
 pdn:       $(PDN_ODB)
 place:     $(PLACE_ODB)
+cts:       $(CTS_ODB)
+groute:    $(GROUTE_ODB)
+droute:    $(DROUTE_ODB)
+finish:    $(FINISH_GDS)
+views:     $(VIEWS)
 
 $(call stamp,$(BUILD)/synth/$(TOP).v):         $(SYNTH_V)
 $(call stamp,$(BUILD)/floorplan/$(TOP).odb):   $(FLOORPLAN_ODB)
 $(call stamp,$(BUILD)/scan/$(TOP).odb):        $(SCAN_ODB)
 $(call stamp,$(BUILD)/pdn/$(TOP).odb):         $(PDN_ODB)
+$(call stamp,$(BUILD)/place/$(TOP).odb):       $(PLACE_ODB)
+$(call stamp,$(BUILD)/cts/$(TOP).odb):         $(CTS_ODB)
+$(call stamp,$(BUILD)/groute/$(TOP).odb):      $(GROUTE_ODB)
+$(call stamp,$(BUILD)/droute/$(TOP).odb):      $(DROUTE_ODB)
+$(call stamp,$(BUILD)/finish/$(TOP).odb):      $(FINISH_ODB)
 
 $(SYNTH_V): $(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/synth_report.py) \
             $(STAMPS)/synth.settings
@@ -127,6 +154,78 @@ $(PLACE_ODB): $(call stamp,$(BUILD)/pdn/$(TOP).odb flow/global_place.tcl flow/pl
 	    $(OPENROAD) -log $(BUILD)/place/detail.log flow/detail_place.tcl
 	@cat $(B)/place/summary.rpt
 
+$(CTS_ODB): $(call stamp,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/report_timing.tcl) $(SDC) $(COMMON) \
+            $(STAMPS)/cts.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/place/$(TOP).odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/cts \
+	    $(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
+	@cat $(B)/cts/clock.rpt $(B)/cts/summary.rpt
+
+$(GROUTE_ODB): $(call stamp,$(BUILD)/cts/$(TOP).odb flow/global_route.tcl flow/report_timing.tcl) $(SDC) \
+               $(COMMON) $(STAMPS)/groute.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/cts/$(TOP).odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/groute \
+	    $(OPENROAD) -log $(BUILD)/groute/groute.log flow/global_route.tcl
+	@cat $(B)/groute/summary.rpt
+
+$(DROUTE_ODB): $(call stamp,$(BUILD)/groute/$(TOP).odb flow/detail_route.tcl) $(COMMON) \
+               $(STAMPS)/droute.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/groute/$(TOP).odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/droute \
+	    $(OPENROAD) -log $(BUILD)/droute/droute.log flow/detail_route.tcl
+	@grep -h '^detail_route:' $(B)/droute/droute.log
+
+$(FINISH_ODB): $(call stamp,$(BUILD)/droute/$(TOP).odb flow/finish.tcl) $(COMMON) $(STAMPS)/finish.settings
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/droute/$(TOP).odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) -log $(BUILD)/finish/finish.log flow/finish.tcl
+
+# The cell and SRAM layouts are read in place from the kit
+$(FINISH_GDS): $(call stamp,$(BUILD)/finish/$(TOP).odb flow/stream_gds.py) $(STAMPS)/finish.settings
+	cd $(ROOT) && klayout -zz -rd top=$(TOP) -rd def_file=$(B)/finish/$(TOP).def \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
+	    -rd map_file=$(LAYER_MAP) -rd out_file=$@ -r flow/stream_gds.py > $(B)/finish/gds.log 2>&1 \
+	    || { tail $(B)/finish/gds.log; exit 1; }
+	@grep '^stream_gds' $(B)/finish/gds.log
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+FINAL_INPUTS = $(call stamp,$(BUILD)/finish/$(TOP).odb) $(COMMON) $(STAMPS)/views.settings
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINISH_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(FINAL_INPUTS) $(call stamp,flow/abstract.tcl)
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/finish/$(TOP).odb LEF_OUTPUT=$(VIEWS_DIR)/$(TOP).lef \
+	    NETLIST_OUTPUT=$(VIEWS_DIR)/$(TOP).v $(OPENROAD) -log $(BUILD)/views/abstract.log flow/abstract.tcl
+
+$(VIEWS_DIR)/$(TOP).spef: $(FINAL_INPUTS) $(call stamp,flow/extract.tcl)
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/finish/$(TOP).odb SPEF_OUTPUT=$@ \
+	    $(OPENROAD) -log $(BUILD)/views/extract.log flow/extract.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP).spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(if $(filter slow,$*),$(SLOW_CAP_SCALE),$(FAST_CAP_SCALE)) PF/' $< > $@
+
+# Final timing and the timing model of each corner, each in a session of
+# its own
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(call stamp,flow/views.tcl flow/report_timing.tcl) $(SDC) \
+                           $(call stamp,$(VIEW_SDC))
+	@mkdir -p $(B)/views/$*
+	cd $(ROOT) && CORNER=$* VIEW=report STAGE_INPUT=$(BUILD)/finish/$(TOP).odb SPEF=$< MODE_SDC=$(VIEW_SDC) \
+	    REPORT_DIR=$(BUILD)/views/$* $(OPENROAD) -log $(BUILD)/views/$*/report.log flow/views.tcl
+	cd $(ROOT) && CORNER=$* VIEW=model STAGE_INPUT=$(BUILD)/finish/$(TOP).odb SPEF=$< MODE_SDC=$(VIEW_SDC) \
+	    LIB_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/views/$*/model.log flow/views.tcl
+	@cat $(B)/views/$*/summary.rpt
+
+$(VIEWS_DIR)/%.sdc: $(ROOT)/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 check-floorplan: $(PLACE_ODB)
 	cd $(ROOT) && openroad -no_splash -exit -python scripts/check_floorplan.py \
 	    --floorplan $(BUILD)/floorplan/$(TOP).odb --placed $(PLACE_ODB)
@@ -142,6 +241,12 @@ IMAGE_WIDTH  = 480
 image: $(PLACE_ODB) $(FLOW_DIR)/layout_image.tcl
 	cd $(ROOT) && IMAGE_INPUT=$(PLACE_ODB) IMAGE_OUTPUT=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/place/image.log \
+	    flow/layout_image.tcl
+
+# Routed block before fill, so the picture shows the wiring and not fill cells
+image-routed: $(DROUTE_ODB) $(FLOW_DIR)/layout_image.tcl
+	cd $(ROOT) && IMAGE_INPUT=$(DROUTE_ODB) IMAGE_OUTPUT=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/droute/image.log \
 	    flow/layout_image.tcl
 
 clean:

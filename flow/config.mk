@@ -100,6 +100,73 @@ SLEW_MARGIN            =  20
 CAP_MARGIN             =  20
 
 # ======================================================================
+# Clock tree
+# ======================================================================
+
+# The kit's fanout limit of 8 holds on clock nets too
+CTS_ROOT_BUFFER        =  sg13g2_buf_16
+CTS_BUFFERS            =  sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE       =  8
+CTS_CLUSTER_DIAMETER   =  50
+CTS_BUFFER_DISTANCE    =  150
+
+# Repeater chains to the SRAM clock pins, at most this far apart (um)
+SRAM_CLOCK_BUFFER      =  sg13g2_buf_8
+SRAM_CLOCK_SPACING     =  500
+
+# Register clock pins slower than this (ns, slow corner) get a buffer
+CLOCK_SLEW_LIMIT       =  0.12
+
+# The kit allows 2.5 ns edges, which repair leaves on long fanout trees
+# of sg13g2_buf_1 and which global-route parasitics then slow by up to
+# a nanosecond. After the tree, repair holds every net to this (ns).
+FLOW_MAX_SLEW          =  1.0
+
+# Repair margins in ns at both corners
+SETUP_MARGIN           =  0.20
+HOLD_MARGIN            =  0.10
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# The router's gcell is 15 Metal2 pitches
+ROUTE_GCELL            =  7.2
+
+METAL2_ADJUSTMENT      =  0.65
+METAL3_ADJUSTMENT      =  0.50
+UPPER_ADJUSTMENT       =  0.10
+
+# Setup reads pessimistic at global route, so repair there aims at zero
+ROUTE_SETUP_MARGIN     =  0.0
+
+# Percent of the antenna ratio kept free by repair
+ANTENNA_MARGIN         =  20
+
+# ======================================================================
+# Detailed route and finish
+# ======================================================================
+
+ANTENNA_ROUNDS         =  3
+FILL_CELLS             =  sg13g2_fill_2 sg13g2_fill_1
+
+CELL_GDS               =  $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS              =  $(SRAM_DIR)/gds/$(MACRO_MASTER).gds
+LAYER_MAP              =  $(PLATFORM_DIR)/sg13g2.map
+
+# ======================================================================
+# Views
+# ======================================================================
+
+# The extraction rules are nominal. Sign-off spreads their capacitance
+# by 12% either way for the slow and fast corners, and the SPEF views do
+# the same.
+RCX_RULES              =  $(PLATFORM_DIR)/rcx_patterns.rules
+SLOW_CAP_SCALE         =  1.12
+FAST_CAP_SCALE         =  0.88
+VIEW_SDC               =  constraints/func.sdc
+
+# ======================================================================
 # Reports
 # ======================================================================
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # layout_image.tcl
-# Picture of the placed block
+# Picture of the placed or routed block
 # ----------------------------------------------------------------------
 
 read_db $::env(IMAGE_INPUT)

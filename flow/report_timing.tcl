@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 set report_dir $::env(REPORT_DIR)
-set scene      slow
+set corners    [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : {slow fast}}]
+set scene      [lindex $corners 0]
 set fields     {slew capacitance fanout input_pin}
 
 # ======================================================================
@@ -65,7 +66,7 @@ report_checks -path_delay min -scenes $scene -group_path_count 5 -fields $fields
 # Worst and total negative slack by corner, in ns
 set channel [open $report_dir/summary.rpt a]
 puts $channel [format "\n%-8s %-6s %10s %12s" corner check WNS TNS]
-foreach corner {slow fast} {
+foreach corner $corners {
     foreach {check min_max} {setup max hold min} {
         set worst [expr {1e9 * [sta::worst_slack_scene $corner $min_max]}]
         set total [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max]}]

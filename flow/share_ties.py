@@ -115,7 +115,7 @@ for cell, port in kinds.items():
         x = sum(point[0] for point in cluster) // len(cluster)
         y = sum(point[1] for point in cluster) // len(cluster)
         tie = odb.dbInst_create(block, master, f"tie_{cell[-2:]}_{count}")
-        net = odb.dbNet_create(block, f"tie_{cell[-2:]}_{count}")
+        net = odb.dbNet_create(block, f"tie_{cell[-2:]}_net_{count}")
         tie.findITerm(port).connect(net)
         for point in cluster:
             load = loads[cell][point[2]]

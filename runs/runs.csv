@@ -6,3 +6,6 @@ place-t30,place,30,-0.148,-0.327,-0.673,n/a,n/a,38411,54.99,uncommitted
 place-t20-a,place,20,-0.042,-0.064,-0.673,n/a,n/a,37082,54.55,uncommitted
 place-t20-b,place,20,0.072,0.000,-0.673,n/a,n/a,33252,54.73,uncommitted
 place-t20-c,place,20,0.072,0.000,-0.673,n/a,n/a,33410,54.76,uncommitted
+route-1,cts,20,-0.173,-0.173,0.075,n/a,n/a,37060,57.30,uncommitted
+route-1,groute,20,-0.010,-0.010,-0.078,0,n/a,37189,57.49,uncommitted
+route-1,final,20,-1.125,-2.485,-0.193,0,0,37240,57.5,uncommitted

@@ -3,7 +3,7 @@
 # Sign-off configuration of the Velvetleaf-LSC block
 # ----------------------------------------------------------------------
 
-include = "signoff/velvetleaf_lsc.limits.toml"
+include = ["signoff/velvetleaf_lsc.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]

@@ -32,13 +32,16 @@ is an estimate, not a sign-off figure.
 | Size | about 31,000 cells, six SRAMs | 33,410 placed cells before the clock tree | place-t20-c |
 | Stall enable slack | reported on its own | beat to gate enables +4.497 ns, worst path from beat +2.840 ns | place-t20-c |
 | Stall result | no fault on a clean stream with random stalls | passes on RTL | bench, stalls |
-| Signal layers | Metal1 to Metal5 | not routed yet | |
-| Power grid | Metal5 and TopMetal1 | built, drop not analysed yet | |
-| Static IR drop | at most 3% per rail | not analysed yet | |
+| Routed timing, extracted | setup and hold met at both corners | setup -1.125 ns slow, hold -0.193 ns fast (not met) | route-1 |
+| Signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, no overflow, 0 router violations, LVS passes | route-1 |
+| Power grid | Metal5 and TopMetal1 | built, grid check passes | route-1 |
+| Static IR drop | at most 3% per rail | not analysed yet (the power check did not run) | route-1 |
 
 ## Status
 
-The block is not signed off. `signoff` has not yet been run whole.
+The block is not signed off. `signoff` was run whole once on route-1 and
+stopped before DRC finished; every failing item stands in `signoff/pending`
+with its figure, and runs/route_1.rst gives the causes.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
 (doc/design_review.rst), the reference model and its tests, the full RTL, the
@@ -46,9 +49,15 @@ testbench (twelve runs, all passing, with mutants and coverage passing), the
 constraints of both modes, and the flow through floorplan, scan replacement,
 power grid and placement, whose early sign-off run passes.
 
-Open: clock tree, routing, GDS and hand-off views, the whole sign-off run,
-the scan shift simulation and the four-state reset check, gate-level
-simulation, IR drop, RTL freeze. `TILES_PER_ROW` is 20 and the placed count
+Also closed: the scan flush through all eight chains and the four-state reset
+check (each shown to fail on a bad input), and the flow stages for clock
+tree, global and detailed routing, fill, GDS and hand-off views (route-1:
+no overflow, 0 router violations, routing, antenna and LVS checks pass).
+
+Open: routed timing (setup -1.125 ns at slow in the crowded tone-curve region,
+hold misses at every corner), slew, capacitance and clock-slew misses, the
+checks that could not read route-1's netlist (tie cells and nets named alike,
+fixed in the flow since), power and IR drop, DRC, and the RTL freeze. `TILES_PER_ROW` is 20 and the placed count
 is about 8% over the planned 31,000 cells at the smallest allowed value (see
 doc/plan.rst, section 4.7).
 
@@ -91,7 +100,7 @@ their inputs changes.
 | `tests/` | Model tests, `cases/` with the project's own test inputs |
 | `constraints/` | SDC of both modes |
 | `flow/` | The team's OpenROAD and Yosys flow under make |
-| `scripts/` | Project checks (floorplan) |
+| `scripts/` | Project checks (floorplan, scan flush, four-state check, IR feed points) |
 | `signoff/` | Sign-off configuration and the specification's limits |
 | `doc/` | Plan, interface, review table, integration notes |
 | `runs/` | Run table and records |
