@@ -59,3 +59,8 @@ max = 960
 [[goal]]
 figure = "bench_gross_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: die 1587.84 x 2532.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 4021364
