@@ -3,7 +3,7 @@
 # Top-level targets of the Velvetleaf-LSC repository
 # ----------------------------------------------------------------------
 
-THREADS ?= 8
+THREADS ?= 7
 SIGNOFF  = signoff run signoff/velvetleaf_lsc.toml
 PLACED   = build/flow/place/velvetleaf_lsc.odb
 

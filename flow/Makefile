@@ -60,7 +60,7 @@ SETTINGS_cts       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DI
                      FLOW_SDC DONT_USE_CELLS MACRO_MASTER BEAT_REGISTERS ADVANCE_NETS
 SETTINGS_droute    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS ANTENNA_MARGIN
 SETTINGS_eco       = RCX_RULES SLOW_CAP_SCALE FAST_CAP_SCALE FLOW_MAX_SLEW SLEW_MARGIN CAP_MARGIN \
-                     ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_GCELL \
+                     ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ACCEPT_MARGIN ECO_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_GCELL \
                      METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT ANTENNA_ROUNDS ANTENNA_MARGIN \
                      FLOW_SDC DONT_USE_CELLS MACRO_MASTER BEAT_REGISTERS ADVANCE_NETS TECH_LEF
 SETTINGS_finish    = FILL_CELLS CELL_LEF MACRO_LEFS TECH_LEF CELL_GDS MACRO_GDS LAYER_MAP
@@ -145,7 +145,7 @@ $(PDN_ODB): $(call stamp,$(BUILD)/scan/$(TOP).odb flow/pdn.tcl) $(COMMON) $(STAM
 
 $(PLACE_ODB): $(call stamp,$(BUILD)/pdn/$(TOP).odb flow/global_place.tcl flow/place_pin_registers.py \
               flow/stitch_scan.py flow/share_ties.py \
-              flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(COMMON) $(STAMPS)/place.settings
+              flow/detail_place.tcl flow/mirror.tcl flow/report_timing.tcl) $(SDC) $(COMMON) $(STAMPS)/place.settings
 	@mkdir -p $(@D)
 	cd $(ROOT) && STAGE_INPUT=$(BUILD)/pdn/$(TOP).odb STAGE_OUTPUT=$(BUILD)/place/global.odb \
 	    $(OPENROAD) -log $(BUILD)/place/global.log flow/global_place.tcl
@@ -161,7 +161,7 @@ $(PLACE_ODB): $(call stamp,$(BUILD)/pdn/$(TOP).odb flow/global_place.tcl flow/pl
 	    $(OPENROAD) -log $(BUILD)/place/detail.log flow/detail_place.tcl
 	@cat $(B)/place/summary.rpt
 
-$(CTS_ODB): $(call stamp,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/report_timing.tcl) $(SDC) $(COMMON) \
+$(CTS_ODB): $(call stamp,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/mirror.tcl flow/report_timing.tcl) $(SDC) $(COMMON) \
             $(STAMPS)/cts.settings
 	@mkdir -p $(@D)
 	cd $(ROOT) && STAGE_INPUT=$(BUILD)/place/$(TOP).odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/cts \
@@ -176,25 +176,23 @@ $(GROUTE_ODB): $(call stamp,$(BUILD)/cts/$(TOP).odb flow/global_route.tcl flow/r
 	    $(OPENROAD) -log $(BUILD)/groute/groute.log flow/global_route.tcl
 	@cat $(B)/groute/summary.rpt
 
-$(DROUTE_ODB): $(call stamp,$(BUILD)/groute/$(TOP).odb flow/detail_route.tcl) $(COMMON) \
+$(DROUTE_ODB): $(call stamp,$(BUILD)/groute/$(TOP).odb flow/detail_route.tcl flow/detail_route_procs.tcl) $(COMMON) \
                $(STAMPS)/droute.settings
 	@mkdir -p $(@D)
 	cd $(ROOT) && STAGE_INPUT=$(BUILD)/groute/$(TOP).odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/droute \
 	    $(OPENROAD) -log $(BUILD)/droute/droute.log flow/detail_route.tcl
 	@grep -h '^detail_route:' $(B)/droute/droute.log
 
-# Repair on extracted parasitics, then detailed routing of the nets that
-# repair touched
+# Repair rounds on extracted parasitics, each routing again only the nets
+# that repair touched
 $(ECO_ODB): $(call stamp,$(BUILD)/droute/$(TOP).odb flow/eco.tcl flow/route_setup.tcl flow/lef_resistance.tcl \
-            flow/report_timing.tcl flow/detail_route.tcl) $(SDC) $(COMMON) $(STAMPS)/eco.settings
+            flow/report_timing.tcl flow/detail_route_procs.tcl) $(SDC) $(COMMON) \
+            $(STAMPS)/eco.settings
 	@mkdir -p $(@D)
-	cd $(ROOT) && STAGE_INPUT=$(BUILD)/droute/$(TOP).odb STAGE_OUTPUT=$(BUILD)/eco/repaired.odb \
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/droute/$(TOP).odb STAGE_OUTPUT=$@ \
 	    REPORT_DIR=$(BUILD)/eco $(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
-	@grep -h '^eco:' $(B)/eco/eco.log
-	@cat $(B)/eco/summary_before_repair.rpt
-	cd $(ROOT) && STAGE_INPUT=$(BUILD)/eco/repaired.odb STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/eco \
-	    $(OPENROAD) -log $(BUILD)/eco/droute.log flow/detail_route.tcl
-	@grep -h '^detail_route:' $(B)/eco/droute.log
+	@grep -h '^eco:\|^detail_route:' $(B)/eco/eco.log
+	@cat $(B)/eco/rounds.rpt
 
 $(FINISH_ODB): $(call stamp,$(BUILD)/eco/$(TOP).odb flow/finish.tcl) $(COMMON) $(STAMPS)/finish.settings
 	@mkdir -p $(@D)

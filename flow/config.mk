@@ -9,7 +9,7 @@
 
 TOP                    =  velvetleaf_lsc
 DESIGN_JSON            ?= design.json
-THREADS                ?= 8
+THREADS                ?= 7
 
 PLATFORM_DIR           =  $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR               =  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -167,10 +167,16 @@ LAYER_MAP              =  $(PLATFORM_DIR)/sg13g2.map
 # Repair on extracted parasitics
 # ======================================================================
 
-# Margins in ns at both corners. Sign-off reads the same extraction, so
-# a small margin is enough here.
-ECO_SETUP_MARGIN       =  0.05
-ECO_HOLD_MARGIN        =  0.05
+# Repair margins in ns at both corners. A round of repair and routing
+# follows while an endpoint has less than ECO_ACCEPT_MARGIN of setup or
+# hold on the extracted block, or a slew or capacitance miss, for at most
+# ECO_ROUNDS rounds. Route-5's sign-off read hold 14 ps below the flow's
+# extraction at the fast corner, and the specification's goal is 0.05 ns
+# at sign-off.
+ECO_SETUP_MARGIN       =  0.10
+ECO_HOLD_MARGIN        =  0.10
+ECO_ACCEPT_MARGIN      =  0.07
+ECO_ROUNDS             =  3
 
 # ======================================================================
 # Views

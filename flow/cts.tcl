@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/mirror.tcl
 read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -212,7 +213,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

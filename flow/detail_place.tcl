@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/mirror.tcl
 read_sdc $::env(FLOW_SDC)
 source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -31,7 +32,7 @@ repair_timing -setup -skip_last_gasp
 
 # Only the cells that repair added or resized move here
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 global_connect

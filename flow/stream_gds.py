@@ -46,5 +46,9 @@ empty = [cell.name for cell in result.each_cell()
 if empty:
     sys.exit(f"stream_gds: cells without layout: {' '.join(sorted(empty))}")
 
-result.write(out_file)
+# No date in the library and cell headers, so that two builds of one
+# commit give the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(out_file, save)
 print(f"stream_gds: {out_file}, {result.cells()} cells")
