@@ -18,7 +18,8 @@ source $::env(FLOW_DIR)/detail_route_procs.tcl
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
-set report_dir $::env(REPORT_DIR)
+# report_timing.tcl sets report_dir, so this stage keeps its own folder
+set eco_dir    $::env(REPORT_DIR)
 
 # ======================================================================
 # Procedures
@@ -100,7 +101,7 @@ set history   {}
 # ======================================================================
 
 for {set round 0} {1} {incr round} {
-    set dir $report_dir/round$round
+    set dir $eco_dir/round$round
     file mkdir $dir
 
     # Global routing estimates the nets that repair will add or change,
@@ -111,7 +112,7 @@ for {set round 0} {1} {incr round} {
 
     set ::env(REPORT_DIR) $dir
     source $::env(FLOW_DIR)/report_timing.tcl
-    set ::env(REPORT_DIR) $report_dir
+    set ::env(REPORT_DIR) $eco_dir
     set slacks [worst_slacks]
     set slew_misses [sta::max_slew_violation_count]
     set cap_misses  [sta::max_capacitance_violation_count]
@@ -188,7 +189,7 @@ for {set round 0} {1} {incr round} {
 # Result
 # ======================================================================
 
-set channel [open $report_dir/rounds.rpt w]
+set channel [open $eco_dir/rounds.rpt w]
 puts $channel [format "%-6s %-8s %9s %9s %6s %6s" round corner setup hold slew cap]
 foreach entry $history {
     lassign $entry entry_round entry_slacks entry_slew entry_cap
@@ -199,7 +200,7 @@ foreach entry $history {
 }
 close $channel
 foreach name {summary setup hold electrical} {
-    file copy -force $report_dir/round$round/$name.rpt $report_dir/$name.rpt
+    file copy -force $eco_dir/round$round/$name.rpt $eco_dir/$name.rpt
 }
 
 if {[worst_of $slacks setup] < 0 || [worst_of $slacks hold] < 0} {
