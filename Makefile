@@ -53,7 +53,8 @@ xcheck:
 # Sign-off
 # ======================================================================
 
-# Every stage to GDS and the hand-off views, then the sign-off command
+# Every stage to GDS and the hand-off views, then the sign-off command,
+# which writes its figures to runs/signoff.csv,
 # and the project's own checks on the final database. Each step runs
 # even when an earlier one fails, and the target fails if any did.
 FINAL   = build/flow/finish/velvetleaf_lsc.odb
@@ -64,7 +65,7 @@ views:
 
 signoff: views
 	@status=0; \
-	$(SIGNOFF) -j $(THREADS) || status=1; \
+	$(SIGNOFF) -j $(THREADS) --record || status=1; \
 	python3 scripts/scan_flush.py $(FINAL) --threads 4 --out build/scripts/scan_flush_final || status=1; \
 	python3 scripts/xcheck.py --netlist build/flow/synth/velvetleaf_lsc.v --out build/scripts/xcheck_synth || status=1; \
 	python3 scripts/xcheck.py --netlist $(VIEWS)/velvetleaf_lsc.v --out build/scripts/xcheck_final || status=1; \
