@@ -91,6 +91,7 @@ FINISH_GDS    = $(B)/finish/$(TOP).gds
 VIEWS_DIR     = $(B)/views
 VIEWS         = $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef \
                 $(TOP)_slow.lib $(TOP)_fast.lib func.sdc shift.sdc $(TOP).sdc)
+SHIFT_REPORTS = $(B)/views/shift_slow/summary.rpt $(B)/views/shift_fast/summary.rpt
 
 synth:     $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
@@ -102,7 +103,7 @@ groute:    $(GROUTE_ODB)
 droute:    $(DROUTE_ODB)
 eco:       $(ECO_ODB)
 finish:    $(FINISH_GDS)
-views:     $(VIEWS)
+views:     $(VIEWS) $(SHIFT_REPORTS)
 
 $(call stamp,$(BUILD)/synth/$(TOP).v):         $(SYNTH_V)
 $(call stamp,$(BUILD)/floorplan/$(TOP).odb):   $(FLOORPLAN_ODB)
@@ -183,15 +184,22 @@ $(DROUTE_ODB): $(call stamp,$(BUILD)/groute/$(TOP).odb flow/detail_route.tcl flo
 	    $(OPENROAD) -log $(BUILD)/droute/droute.log flow/detail_route.tcl
 	@grep -h '^detail_route:' $(B)/droute/droute.log
 
-# Repair rounds on extracted parasitics, each routing again only the nets
-# that repair touched
+# Repair rounds on extracted parasitics, each in a session of its own and
+# each routing the block again, until a round finds the margins met or
+# ECO_ROUNDS rounds have run (flow/eco.tcl)
 $(ECO_ODB): $(call stamp,$(BUILD)/droute/$(TOP).odb flow/eco.tcl flow/route_setup.tcl flow/lef_resistance.tcl \
             flow/report_timing.tcl flow/detail_route_procs.tcl) $(SDC) $(COMMON) \
             $(STAMPS)/eco.settings
-	@mkdir -p $(@D)
-	cd $(ROOT) && STAGE_INPUT=$(BUILD)/droute/$(TOP).odb STAGE_OUTPUT=$@ \
-	    REPORT_DIR=$(BUILD)/eco $(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
-	@grep -h '^eco:\|^detail_route:' $(B)/eco/eco.log
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cd $(ROOT) && input=$(BUILD)/droute/$(TOP).odb; \
+	for round in $$(seq 0 $(ECO_ROUNDS)); do \
+	    ROUND=$$round STAGE_INPUT=$$input STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/eco \
+	        $(OPENROAD) -log $(BUILD)/eco/round$$round.log flow/eco.tcl || exit 1; \
+	    grep -h '^eco:\|^detail_route:' $(BUILD)/eco/round$$round.log; \
+	    if [ -f $(BUILD)/eco/done ]; then break; fi; \
+	    input=$(BUILD)/eco/round$$((round + 1)).odb; \
+	done; \
+	test -f $(BUILD)/eco/done && test -f $@
 	@cat $(B)/eco/rounds.rpt
 
 $(FINISH_ODB): $(call stamp,$(BUILD)/eco/$(TOP).odb flow/finish.tcl) $(COMMON) $(STAMPS)/finish.settings
@@ -240,6 +248,16 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(call stamp,flow/views.tc
 	cd $(ROOT) && CORNER=$* VIEW=model STAGE_INPUT=$(BUILD)/finish/$(TOP).odb SPEF=$< MODE_SDC=$(VIEW_SDC) \
 	    LIB_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/views/$*/model.log flow/views.tcl
 	@cat $(B)/views/$*/summary.rpt
+
+# Final timing of the shift mode at each corner, beside the functional
+# mode's in views/slow and views/fast
+$(B)/views/shift_%/summary.rpt: $(VIEWS_DIR)/$(TOP)_%.spef $(call stamp,flow/views.tcl flow/report_timing.tcl \
+                                constraints/shift.sdc)
+	@mkdir -p $(@D)
+	cd $(ROOT) && CORNER=$* VIEW=report STAGE_INPUT=$(BUILD)/finish/$(TOP).odb SPEF=$< \
+	    MODE_SDC=constraints/shift.sdc REPORT_DIR=$(BUILD)/views/shift_$* \
+	    $(OPENROAD) -log $(BUILD)/views/shift_$*/report.log flow/views.tcl
+	@cat $@
 
 $(VIEWS_DIR)/%.sdc: $(ROOT)/constraints/%.sdc
 	@mkdir -p $(@D)

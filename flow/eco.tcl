@@ -1,25 +1,35 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Repair rounds on extracted parasitics of the routed block
+# One repair round on extracted parasitics of the routed block
 # ----------------------------------------------------------------------
 
-# Each round extracts the routed block, times it at both corners, and
-# stops when every endpoint has ECO_ACCEPT_MARGIN of setup and hold.
-# Otherwise it repairs slew, capacitance, setup and hold with the ECO
-# margins, places only new and resized cells, and routes the block again
-# (see the note at the wires). After
-# ECO_ROUNDS rounds the block is extracted once more, and the stage
-# fails where any endpoint is below zero. The database written is the
+# Round ROUND reads STAGE_INPUT, extracts it, times it at both corners
+# and appends a line to rounds.rpt. Where every endpoint has
+# ECO_ACCEPT_MARGIN of setup and hold and no pin is over the Liberty
+# limits of slew, capacitance or fanout, or where ECO_ROUNDS rounds of
+# repair have run, the round writes STAGE_OUTPUT and the file done; it
+# fails instead where an endpoint is below zero. Otherwise it repairs
+# slew, capacitance, setup and hold with the ECO margins, places only new
+# and resized cells, routes the block again (see the note at the wires)
+# and writes the next round's input. Each round is a session of its own,
+# so that its global route sees the antenna diodes of the last detailed
+# route: in one session, the second round's repair stopped with RSZ-0074
+# (a route to 2 pins where the net had 3). The database written is the
 # one that the last extraction timed.
 
 source $::env(FLOW_DIR)/load.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_DIR)/detail_route_procs.tcl
 
-set block      [ord::get_db_block]
-set dbu        [$block getDbUnitsPerMicron]
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set round   $::env(ROUND)
+set rounds  $::env(ECO_ROUNDS)
+set margin  $::env(ECO_ACCEPT_MARGIN)
 # report_timing.tcl sets report_dir, so this stage keeps its own folder
-set eco_dir    $::env(REPORT_DIR)
+set eco_dir $::env(REPORT_DIR)
+set dir     $eco_dir/round$round
+file mkdir $dir
 
 # ======================================================================
 # Procedures
@@ -69,6 +79,17 @@ proc worst_of {slacks check} {
     return [tcl::mathfunc::min {*}[lmap corner {slow fast} {dict get $slacks $corner $check}]]
 }
 
+# Pins over the Liberty limits of slew, capacitance and fanout, which
+# sign-off holds the block to. The flow's own slew limit is lifted for the
+# count and set again for repair.
+proc liberty_misses {} {
+    set_max_transition 100 [current_design]
+    set misses [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+    set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
+    return $misses
+}
+
 # Each cell's master, place and orientation
 proc cell_states {} {
     set states [dict create]
@@ -80,7 +101,7 @@ proc cell_states {} {
 }
 
 # ======================================================================
-# Set-up
+# Extraction and timing
 # ======================================================================
 
 source $::env(RC_SETTINGS)
@@ -92,122 +113,112 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 
-set rounds    $::env(ECO_ROUNDS)
-set accept    [list setup $::env(ECO_ACCEPT_MARGIN) hold $::env(ECO_ACCEPT_MARGIN)]
-set history   {}
+# Global routing estimates the nets that repair will add or change, and
+# extraction replaces the estimate on every routed net.
+global_route -grid_origin [list 0 $origin] -start_incremental
+estimate_parasitics -global_routing
+extract_corners $dir
 
-# ======================================================================
-# Rounds
-# ======================================================================
+set ::env(REPORT_DIR) $dir
+source $::env(FLOW_DIR)/report_timing.tcl
+set ::env(REPORT_DIR) $eco_dir
 
-for {set round 0} {1} {incr round} {
-    set dir $eco_dir/round$round
-    file mkdir $dir
-
-    # Global routing estimates the nets that repair will add or change,
-    # and extraction replaces the estimate on every routed net.
-    global_route -grid_origin [list 0 $origin] -start_incremental
-    estimate_parasitics -global_routing
-    extract_corners $dir
-
-    set ::env(REPORT_DIR) $dir
-    source $::env(FLOW_DIR)/report_timing.tcl
-    set ::env(REPORT_DIR) $eco_dir
-    set slacks [worst_slacks]
-    set slew_misses [sta::max_slew_violation_count]
-    set cap_misses  [sta::max_capacitance_violation_count]
-    puts [format "eco: round %d extracted: %s; %d slew and %d capacitance misses" \
-        $round [slack_line $slacks] $slew_misses $cap_misses]
-    lappend history [list $round $slacks $slew_misses $cap_misses]
-
-    set met [expr {[worst_of $slacks setup] >= [dict get $accept setup]
-                   && [worst_of $slacks hold] >= [dict get $accept hold]
-                   && $slew_misses == 0 && $cap_misses == 0}]
-    if {$met || $round >= $rounds} {
-        global_route -end_incremental
-        break
-    }
-
-    # Repair
-    set before [cell_states]
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-    # Only new and resized cells move, into the gaps between routed ones
-    set locked {}
-    dict for {name state} $before {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-            continue
-        }
-        if {[[$inst getMaster] getName] eq [lindex $state 0]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-
-    # The installed router reads routed wires back from the database
-    # wrongly: on route-5's routed block, with the wires of the repaired
-    # nets removed, its first pass counted 306,191 violations (Metal2 min
-    # area and Metal3 shorts in the main) where it had left none, and
-    # stopped on wires that turn into a point with an extension
-    # (DRT-1010). So every signal wire is removed and the block is routed
-    # again along the guides of this session's global route.
-    set after   [cell_states]
-    set changed 0
-    dict for {name state} $after {
-        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-            incr changed
-        }
-    }
-    set removed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
-        }
-    }
-    puts [format "eco: round %d repair: %d cells before, %d after, %d new, resized or moved; wires of %d nets removed" \
-        [expr {$round + 1}] [dict size $before] [dict size $after] $changed $removed]
-
-    global_connect
-    route_detailed $dir
+set slacks [worst_slacks]
+lassign [liberty_misses] slew_misses cap_misses fanout_misses
+puts [format "eco: round %d extracted: %s; %d slew, %d capacitance and %d fanout misses" \
+    $round [slack_line $slacks] $slew_misses $cap_misses $fanout_misses]
+set channel [open $eco_dir/rounds.rpt a]
+if {$round == 0} {
+    puts $channel [format "%-6s %-8s %9s %9s %6s %6s %7s" round corner setup hold slew cap fanout]
 }
-
-# ======================================================================
-# Result
-# ======================================================================
-
-set channel [open $eco_dir/rounds.rpt w]
-puts $channel [format "%-6s %-8s %9s %9s %6s %6s" round corner setup hold slew cap]
-foreach entry $history {
-    lassign $entry entry_round entry_slacks entry_slew entry_cap
-    foreach corner {slow fast} {
-        puts $channel [format "%-6d %-8s %+9.3f %+9.3f %6d %6d" $entry_round $corner \
-            [dict get $entry_slacks $corner setup] [dict get $entry_slacks $corner hold] $entry_slew $entry_cap]
-    }
+foreach corner {slow fast} {
+    puts $channel [format "%-6d %-8s %+9.3f %+9.3f %6d %6d %7d" $round $corner \
+        [dict get $slacks $corner setup] [dict get $slacks $corner hold] $slew_misses $cap_misses $fanout_misses]
 }
 close $channel
-foreach name {summary setup hold electrical} {
-    file copy -force $eco_dir/round$round/$name.rpt $eco_dir/$name.rpt
+
+set met [expr {[worst_of $slacks setup] >= $margin && [worst_of $slacks hold] >= $margin
+               && $slew_misses == 0 && $cap_misses == 0 && $fanout_misses == 0}]
+
+# ======================================================================
+# Last round
+# ======================================================================
+
+if {$met || $round >= $rounds} {
+    foreach name {summary setup hold electrical} {
+        file copy -force $dir/$name.rpt $eco_dir/$name.rpt
+    }
+    if {[worst_of $slacks setup] < 0 || [worst_of $slacks hold] < 0} {
+        error "eco: below zero after $round rounds: [slack_line $slacks]"
+    }
+    if {!$met} {
+        puts "eco: warning: margin of $margin ns or the Liberty limits not met after $round rounds"
+    }
+    global_route -end_incremental
+    global_connect
+    write_db $::env(STAGE_OUTPUT)
+    set channel [open $eco_dir/done w]
+    puts $channel $round
+    close $channel
+    exit
 }
 
-if {[worst_of $slacks setup] < 0 || [worst_of $slacks hold] < 0} {
-    error "eco: below zero after $round rounds: [slack_line $slacks]"
+# ======================================================================
+# Repair
+# ======================================================================
+
+set before [cell_states]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and resized cells move, into the gaps between routed ones
+set locked {}
+dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[[$inst getMaster] getName] eq [lindex $state 0]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
-if {!$met} {
-    puts "eco: warning: margin of $::env(ECO_ACCEPT_MARGIN) ns not reached after $round rounds"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+
+# Routing only the repaired nets failed: on route-5's routed block, with
+# their wires removed, the installed router's first pass counted 306,191
+# violations (Metal2 minimum area and Metal3 shorts in the main) where it
+# had left none, with or without the stored guides of the other nets.
+# The cause was not found. So every signal wire is removed and the block
+# is routed again along the guides of this session's global route.
+set after   [cell_states]
+set changed 0
+dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        incr changed
+    }
+}
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts [format "eco: round %d repair: %d cells before, %d after, %d new, resized or moved; wires of %d nets removed" \
+    [expr {$round + 1}] [dict size $before] [dict size $after] $changed $removed]
+
 global_connect
-write_db $::env(STAGE_OUTPUT)
+route_detailed $dir
+
+write_db $eco_dir/round[expr {$round + 1}].odb

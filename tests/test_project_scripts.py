@@ -169,3 +169,20 @@ def test_compare_builds_fails_on_missing_stage(tmp_path):
     assert code == 2
     assert "COMPARE ERROR" in output
     assert "missing:" in output
+
+
+# ======================================================================
+# Run table rows
+# ======================================================================
+
+
+def test_stage_rows_fails_on_summary_without_hold(tmp_path):
+    (tmp_path / "place").mkdir()
+    (tmp_path / "place" / "summary.rpt").write_text(
+        "standard cells 100\nutilization 50.00 %\nslow     setup       0.013        0.000\n")
+    (tmp_path / "cts").mkdir()
+    (tmp_path / "cts" / "summary.rpt").write_text(
+        "standard cells 120\nutilization 51.00 %\nslow     setup       0.080        0.000\n")
+    code, output = run("stage_rows.py", tmp_path, "--run", "r", "--commit", "c")
+    assert code != 0
+    assert "no line for slow hold, fast hold" in output
