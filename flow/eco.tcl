@@ -113,10 +113,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 
-# Global routing estimates the nets that repair will add or change, and
-# extraction replaces the estimate on every routed net.
-global_route -grid_origin [list 0 $origin] -start_incremental
-estimate_parasitics -global_routing
+# Placement estimates the nets that repair will add or change, and
+# extraction replaces the estimate on every routed net. A global route
+# of the routed block left some pins without a route (EST-0026), and
+# repair then stopped on one of those nets (RSZ-0074).
+estimate_parasitics -placement
 extract_corners $dir
 
 set ::env(REPORT_DIR) $dir
@@ -154,7 +155,6 @@ if {$met || $round >= $rounds} {
     if {!$met} {
         puts "eco: warning: margin of $margin ns or the Liberty limits not met after $round rounds"
     }
-    global_route -end_incremental
     global_connect
     write_db $::env(STAGE_OUTPUT)
     set channel [open $eco_dir/done w]
@@ -189,14 +189,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # Routing only the repaired nets failed: on route-5's routed block, with
 # their wires removed, the installed router's first pass counted 306,191
 # violations (Metal2 minimum area and Metal3 shorts in the main) where it
 # had left none, with or without the stored guides of the other nets.
 # The cause was not found. So every signal wire is removed and the block
-# is routed again along the guides of this session's global route.
+# is routed again, globally and in detail, as in the routing stages.
 set after   [cell_states]
 set changed 0
 dict for {name state} $after {
@@ -219,6 +218,9 @@ puts [format "eco: round %d repair: %d cells before, %d after, %d new, resized o
     [expr {$round + 1}] [dict size $before] [dict size $after] $changed $removed]
 
 global_connect
+pin_access
+global_route -grid_origin [list 0 $origin] -congestion_iterations 100 \
+    -congestion_report_file $dir/congestion.rpt
 route_detailed $dir
 
 write_db $eco_dir/round[expr {$round + 1}].odb
