@@ -6,7 +6,7 @@
 # Round ROUND reads STAGE_INPUT, extracts it, times it at both corners
 # and appends a line to rounds.rpt. Where every endpoint has
 # ECO_ACCEPT_MARGIN of setup and hold and no pin is over the Liberty
-# limits of slew, capacitance or fanout, or where ECO_ROUNDS rounds of
+# limits of slew or capacitance, or where ECO_ROUNDS rounds of
 # repair have run, the round writes STAGE_OUTPUT and the file done; it
 # fails instead where an endpoint is below zero. Otherwise it repairs
 # slew, capacitance, setup and hold with the ECO margins, places only new
@@ -113,11 +113,15 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 
-# Placement estimates the nets that repair will add or change, and
-# extraction replaces the estimate on every routed net. A global route
-# of the routed block left some pins without a route (EST-0026), and
-# repair then stopped on one of those nets (RSZ-0074).
-estimate_parasitics -placement
+# Global routing estimates the nets that repair will add or change, and
+# extraction replaces the estimate on every routed net. On a block that
+# an earlier round had routed, this global route left some pins without a
+# route (EST-0026), and repair stopped on one of those nets (RSZ-0074):
+# a second round of repair is open. Estimates from placement, with the
+# block routed globally again after repair, avoided that but left five
+# Metal5 shorts after detailed routing, where this way left none.
+global_route -grid_origin [list 0 $origin] -start_incremental
+estimate_parasitics -global_routing
 extract_corners $dir
 
 set ::env(REPORT_DIR) $dir
@@ -138,8 +142,12 @@ foreach corner {slow fast} {
 }
 close $channel
 
+# Fanout is reported but does not call for a round: the flow counts every
+# load against Liberty's 8, and antenna diodes push a few nets to 9 in
+# every routing, while sign-off's fanout check read route-5's worst pin
+# as 6.
 set met [expr {[worst_of $slacks setup] >= $margin && [worst_of $slacks hold] >= $margin
-               && $slew_misses == 0 && $cap_misses == 0 && $fanout_misses == 0}]
+               && $slew_misses == 0 && $cap_misses == 0}]
 
 # ======================================================================
 # Last round
@@ -155,6 +163,7 @@ if {$met || $round >= $rounds} {
     if {!$met} {
         puts "eco: warning: margin of $margin ns or the Liberty limits not met after $round rounds"
     }
+    global_route -end_incremental
     global_connect
     write_db $::env(STAGE_OUTPUT)
     set channel [open $eco_dir/done w]
@@ -189,13 +198,14 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # Routing only the repaired nets failed: on route-5's routed block, with
 # their wires removed, the installed router's first pass counted 306,191
 # violations (Metal2 minimum area and Metal3 shorts in the main) where it
 # had left none, with or without the stored guides of the other nets.
 # The cause was not found. So every signal wire is removed and the block
-# is routed again, globally and in detail, as in the routing stages.
+# is routed again along the guides of this session's global route.
 set after   [cell_states]
 set changed 0
 dict for {name state} $after {
@@ -218,9 +228,6 @@ puts [format "eco: round %d repair: %d cells before, %d after, %d new, resized o
     [expr {$round + 1}] [dict size $before] [dict size $after] $changed $removed]
 
 global_connect
-pin_access
-global_route -grid_origin [list 0 $origin] -congestion_iterations 100 \
-    -congestion_report_file $dir/congestion.rpt
 route_detailed $dir
 
 write_db $eco_dir/round[expr {$round + 1}].odb
