@@ -5,7 +5,7 @@
 
 """Prints the rows of runs/runs.csv for one build: placement, clock tree,
 global route, detailed route (the ECO stage's first extraction), each ECO
-round, and the final views. Setup figures are the slow corner's, hold the
+round, and the final views (functional mode; cells without fill). Setup figures are the slow corner's, hold the
 worse of both corners. A stage whose report or line is missing stops the
 script with an error; nothing is left blank or guessed.
 """
@@ -99,6 +99,9 @@ def main():
     final = summary(build / "views/slow/summary.rpt", needed=(("slow", "setup"), ("slow", "hold")))
     fast = summary(build / "views/fast/summary.rpt", needed=(("fast", "hold"),))
     final[("fast", "hold")] = fast[("fast", "hold")]
+    # Cells and utilization without fill, from the ECO stage's last round
+    last = summary(rounds[-1] / "summary.rpt")
+    final["cells"], final["utilization"] = last["cells"], last["utilization"]
     rows.append(row(args.run, "final", args.tiles, final, args.commit))
     print("\n".join(rows))
 

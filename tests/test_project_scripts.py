@@ -3,6 +3,7 @@
 # Project scripts on good and broken inputs
 # ----------------------------------------------------------------------
 
+import json
 import os
 import re
 import shutil
@@ -186,3 +187,22 @@ def test_stage_rows_fails_on_summary_without_hold(tmp_path):
     code, output = run("stage_rows.py", tmp_path, "--run", "r", "--commit", "c")
     assert code != 0
     assert "no line for slow hold, fast hold" in output
+
+
+# ======================================================================
+# Slack correlation
+# ======================================================================
+
+
+def test_correlation_fails_on_report_without_shift_figures(tmp_path):
+    for folder in ("slow", "fast", "shift_slow", "shift_fast"):
+        corner = folder.split("_")[-1]
+        (tmp_path / folder).mkdir()
+        (tmp_path / folder / "summary.rpt").write_text(
+            f"{corner}     setup       0.500        0.000\n{corner}     hold        0.080        0.000\n")
+    figures = {f"{check}_slack_func_{corner}_ns": 0.1 for check in ("setup", "hold")
+               for corner in ("slow_1p08V_125C", "fast_1p32V_m40C")}
+    (tmp_path / "report.json").write_text(json.dumps({"figures": figures}))
+    code, output = run("correlation.py", tmp_path, tmp_path / "report.json")
+    assert code != 0
+    assert "no figure setup_slack_shift_slow_1p08V_125C_ns" in output
