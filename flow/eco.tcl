@@ -163,9 +163,11 @@ if {$met || $round >= $rounds} {
     if {!$met} {
         puts "eco: warning: margin of $margin ns or the Liberty limits not met after $round rounds"
     }
-    global_route -end_incremental
-    global_connect
-    write_db $::env(STAGE_OUTPUT)
+    # Extraction drops the router's patch wires from the database, so the
+    # stage's result is this round's input as the router wrote it
+    # (release-1's first sign-off run failed its routing check on 8,406
+    # Metal2 minimum-area violations from a database written here).
+    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
     set channel [open $eco_dir/done w]
     puts $channel $round
     close $channel
