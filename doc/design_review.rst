@@ -82,7 +82,7 @@ test or run.
      - The plan quoted SRAM hold times of 0.85 and 0.6 ns, where the slow Liberty gives 1.03 to 1.38 ns on data and address.
      - Low
      - The plan quotes the Liberty figures. Registers at the macro and an early SRAM clock cover them.
-     - Hold at both corners in the sign-off run of route-5 (runs/route_2.rst)
+     - Hold at all three corners in the sign-off run of release-1 (Release-1 record, section 4)
    * - RC-1
      - A main pipe with a latency of one line + 40 cycles and horizontal blanking made the prefetch wait for the next raw line near each line end, which the plan raised as a false underrun.
      - High

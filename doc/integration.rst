@@ -54,9 +54,9 @@ counted from the mean clock arrival at the block's port registers. The chip
 must keep its own wires within those budgets. ``rst_n`` is asynchronous and
 is synchronized inside the block.
 
-The block's clock tree has a mean insertion delay of about 3.05 ns at the
-slow corner and 1.60 ns at the fast corner (run route-5), which the timing
-views carry. The chip's clock must be balanced to the block's ``clk`` pin
+The block's clock tree has a mean insertion delay of about 3.06 ns at the
+slow corner and 1.60 ns at the fast corner (run release-1, clock-tree
+stage), which the timing views carry. The chip's clock must be balanced to the block's ``clk`` pin
 with that latency in mind.
 
 In functional mode each ``scan_out`` pin follows the last flop of its chain.

@@ -31,3 +31,9 @@ route-5,cts,24,0.080,0.000,0.076,n/a,n/a,34845,57.63,4662f6a
 route-5,groute,24,-0.046,-0.197,0.025,0,n/a,35122,57.72,4662f6a
 route-5,droute,24,0.539,0.000,-0.062,0,0,35154,n/a,4662f6a
 route-5,final,24,0.524,0.000,0.035,0,0,35256,n/a,4662f6a
+release-1,place,24,0.013,0.000,n/a,n/a,n/a,31331,54.85,7fb307c
+release-1,cts,24,0.085,0.000,0.074,n/a,n/a,34816,57.63,7fb307c
+release-1,groute,24,-0.030,-0.110,0.036,0,n/a,35098,57.71,7fb307c
+release-1,droute,24,0.439,0.000,-0.040,n/a,0,35121,57.71,7fb307c
+release-1,eco-1,24,0.452,0.000,0.096,n/a,0,35487,57.86,7fb307c
+release-1,final,24,0.452,0.000,0.096,n/a,n/a,35487,57.86,7fb307c

@@ -11,59 +11,82 @@ protocol errors. Six 1024x32 two-port SRAMs hold the raw lines.
 
 <img src="doc/layout_routed.png" alt="Routed layout" width="300">
 
-*Routed layout of run route-5, routing usage shown: SRAMs in an L along the
+*Routed layout of run release-1, routing usage shown: SRAMs in an L along the
 south and east edges, logic in the west, tap pins on the west edge.*
 
 ## Targets and results
 
-The figures below come from run route-5, built at commit 4662f6a, and
-from the whole `signoff` run on it unless the last column names another run.
+The figures below come from run release-1, `make signoff THREADS=7` in a
+fresh clone, at commit 7fb307c (the release-1 record says how the clone
+moved from commit 0c56c1e to 7fb307c during the run), and from the whole
+`signoff` run in it unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at slow 1.08 V 125 C | 8.978 ns, 270 ps uncertainty, 5% OCV, extracted | WNS +0.524 ns, both modes | route-5 |
-| Hold at slow and fast corners | 50 ps uncertainty | WNS +0.038 ns slow, +0.035 ns fast | route-5 |
-| Modes | functional, scan shift at 25 MHz | both timed at both corners, slack passes | route-5 |
-| Tap input delay | 3.6 ns | constrained, slack passes | route-5 |
-| Status and fault output delay | 4.5 ns | constrained, slack passes | route-5 |
+| Clock, setup at slow 1.08 V 125 C | 8.978 ns, 270 ps uncertainty, 5% OCV, extracted | WNS +0.452 ns (func), +27.946 ns (shift) | release-1 |
+| Hold at slow and fast corners | 50 ps uncertainty | WNS +0.102 ns slow, +0.134 ns typical, +0.096 ns fast, both modes | release-1 |
+| Modes | functional, scan shift at 25 MHz | both timed at all three corners, slack passes | release-1 |
+| Tap input delay | 3.6 ns | constrained, slack passes | release-1 |
+| Status and fault output delay | 4.5 ns | constrained, slack passes | release-1 |
 | Throughput | 960 cycles for a 1920-pixel line | 960 | bench, workload |
 | Gross fault latency | at most 12 cycles | 3 cycles | bench, errors |
-| Stall enable slack | reported on its own | setup +0.890 ns from beat, +2.842 ns at the gate and read enables (slow); hold +0.319 ns (fast) | route-5, `enable_slack.py` |
+| Stall enable slack | reported on its own | setup +0.888 ns from beat and advance nets, +2.844 ns at the gate and read enables (slow); hold +0.316 ns (fast) | release-1, `enable_slack.py` |
 | Stall result | no fault on a clean stream with random stalls, RTL and netlist | passes on RTL and on the synthesized and final netlists (runs stalls, seeds 1 and 2, four starts each) | bench, gatesim |
-| Outline | 1.6:1, long edge west, 52% start | core 1567.68 x 2509.92 um, aspect 1.601, 51.95% | route-5 |
-| Size | about 31,000 cells, six SRAMs | 31,331 placed before the clock tree at `TILES_PER_ROW` = 24; 35,256 routed without fill | route-5 |
-| Scan and clock gating | full scan, clock gating | 8 chains, 5,365 flops, flush passes; 130 clock gates | route-5, `scan_flush.py` |
-| Signal layers | Metal1 to Metal5 | routing check passes, no overflow, 0 router violations | route-5 |
-| Power grid | Metal5 and TopMetal1 | grid check passes | route-5 |
-| Static IR drop | at most 3% per rail | 0.16% VDD, 0.10% VSS | route-5 |
-| DRC and LVS | kit's decks, no waiver | DRC and LVS pass (density rules not run, below) | route-5 |
+| Outline | 1.6:1, long edge west, 52% start | die 1587.84 x 2532.60 um (4,021,364 um2, goal at most 4,021,364), core 1567.68 x 2509.92 um, aspect 1.601, 51.95% | release-1 |
+| Size | about 31,000 cells, six SRAMs | 31,331 placed before the clock tree at `TILES_PER_ROW` = 24; 35,487 routed without fill | release-1 |
+| Scan and clock gating | full scan, clock gating | 8 chains, 5,365 flops, flush passes; 130 clock gates | release-1, `scan_flush.py` |
+| Signal layers | Metal1 to Metal5 | routing check passes, no overflow, 0 router violations | release-1 |
+| Power grid | Metal5 and TopMetal1 | grid check passes | release-1 |
+| Static IR drop | at most 3% per rail | 0.16% VDD (1.95 mV), 0.10% VSS | release-1 |
+| Power | reported | 44.7 mW on the workload | release-1 |
+| DRC and LVS | kit's decks, no waiver | DRC and LVS pass (density rules not run, below) | release-1 |
+| Repeatability | (project goal) | two fresh builds of commit 7fb307c identical through GDS and the views | release-1, release-1b |
 
 ## Status
 
-`signoff run` was run whole on route-5, built from commit 4662f6a, and gave
-SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and
-record do not apply. It measured 44.7 mW on the workload. The project's own
-checks passed on the same database: the scan flush through all eight chains, the four-state reset check on the
+`make signoff THREADS=7` in a fresh clone (run release-1, commit 7fb307c)
+ended with SIGNOFF PASS: 28 checks passed; lock, frozen, rebuilt, levels,
+faults and record do not apply (lock because the clone has no locked copy
+beside it; in the checkout the lock check passes). Setup and hold have at
+least +0.096 ns at every corner and mode, and the flow's own final slack
+equals sign-off's to the picosecond. The project's checks passed in the same
+run: the scan flush through all eight chains, the four-state check on the
 synthesized and the final netlist, the enable slack at both corners and the
-floorplan check. runs/route_2.rst records the runs, and runs/signoff.csv the
-sign-off figures.
+floorplan check. A second fresh build of the same commit (release-1b) is
+identical to it through GDS and the views. The release-1 record
+(runs/release_1.rst) gives the runs, runs/signoff.csv the sign-off figures
+and runs/runs.csv the stages.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
 table (doc/design_review.rst), the reference model and its tests, the RTL
 (frozen, below), the testbench (twelve runs, 100% of lines and 98.98% of
 branches, all 30 and all 20 mutants caught), the constraints of both modes,
 and the flow from synthesis through scan, power grid, placement, clock tree,
-routing and the ECO stage to GDS and the hand-off views.
+routing and the ECO rounds to GDS and the hand-off views, which repeats
+exactly between two fresh builds.
 
 Open and not checked:
 
-* `make signoff` has not been run end to end from a clean checkout. A clean
-  clone of commit 4662f6a, built with `make views THREADS=8`, repeated
-  placement and the clock tree exactly, but differed by 3 cells after repair
-  at global route and ended at setup +0.411 ns and hold +0.014 ns (slow) and
-  +0.039 ns (fast), which sign-off's slack, electrical, clocks and parasitics
-  checks passed. The flow is therefore not bit-for-bit repeatable from global
-  route on.
+* Each ECO round removes every signal wire and routes the block again
+  (about ten minutes a round). Routing only the repaired nets failed twice
+  with 306,191 router violations, because those sessions had extracted the
+  block, which drops the router's patch wires. Without extraction in the
+  routing session (eco-try-3) the router reached 3 violations in four
+  passes and 2.8 minutes; the stage does not work that way yet (release-1
+  record, section 3.2).
+* A second round of ECO repair, on a block that an earlier round routed,
+  stopped with RSZ-0074 in two runs (release-1 record, section 3.3).
+  Release-1 met the margins after one round, so the stage's second round
+  has not run to its end.
+* After routing, the flow counts two nets at nine loads against Liberty's
+  fanout limit of 8, from antenna diodes. Sign-off counts the diodes as
+  capacitance and not as fanout, and its electrical check passes.
+* Release-1 was not one uninterrupted run: it was stopped three times in
+  the ECO stage, and its clone moved over three commits that change only
+  that stage, while the stages through detailed routing stood from the
+  fresh start. A second fresh build (release-1b) of the last commit is
+  identical to it through GDS and the views. The run started two and a
+  quarter hours into its session, not at the start.
 * The kit's density rules were not run (sign-off notes it), and the block
   has no metal or active fill. The chip's fill must meet them.
 * The SRAMs are black boxes to DRC and LVS. Sign-off's rtl check rests 150 of
@@ -109,9 +132,14 @@ The IHP SG13G2 kit is read in place from `$PDK_ROOT/ihp-sg13g2`.
 | `make place` | The flow through placement |
 | `make scan-flush`, `make xcheck`, `make enable-slack` | One project check on the placed database or the synthesized netlist |
 | `make -C flow image image-routed` | The layout pictures |
+| `python3 scripts/compare_builds.py A B` | Two build folders compared stage by stage through GDS and the views |
+| `python3 scripts/stage_rows.py build/flow --run NAME --commit SHA` | Run-table rows of a build |
+| `python3 scripts/correlation.py build/flow/views REPORT.json` | The flow's final slack against sign-off's |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
-their inputs changes.
+their inputs changes. `THREADS` defaults to 7, so that two builds fit the
+machine's 15 cores side by side; results were the same at 7 and 8 threads
+where compared (release-1 record, section 2.3).
 
 ## Layout of the repository
 
@@ -123,7 +151,7 @@ their inputs changes.
 | `tests/` | Model tests, project-script tests, `cases/` with the project's own test inputs |
 | `constraints/` | SDC of both modes |
 | `flow/` | The team's OpenROAD and Yosys flow under make, ECO stage included |
-| `scripts/` | Project checks (floorplan, scan flush, four-state check, enable slack, IR feed points) |
+| `scripts/` | Project checks (floorplan, scan flush, four-state check, enable slack, IR feed points), build comparison, run-table rows, slack correlation |
 | `signoff/` | Sign-off configuration, the specification's limits and the open items |
 | `doc/` | Plan, interface, review table, integration notes, layout pictures |
 | `runs/` | Run table, sign-off figures and run records |
