@@ -335,9 +335,16 @@ transfer (``sts_tready`` high). The record formats are given below.
    0       [28:21]   Frame number
    0       [20:9]    Zero
    0       [8:0]     Fault causes since reset (section 8)
-   1       [31:16]   Zero
+   1       [31:19]   Zero
+   1       [18]      Status overflow raised for this record (release 1.1; section 7.3)
+   1       [17]      Bucket fault raised for this record (release 1.1; section 7.3)
+   1       [16]      Gross fault raised for this record (release 1.1; section 7.3)
    1       [15:0]    Bucket level after the frame's last beat
    ======  ========  =============================================
+
+Release 1.0 drives word 1 [18:16] of the frame record as zero. Every other
+field is the same in both releases, so software written for release 1.0
+reads release 1.1's records unchanged.
 
 7.2 Status FIFO and back-pressure
 ---------------------------------
@@ -355,11 +362,41 @@ lines apart, so at the default geometry (64-line tiles, 1,650-cycle lines) the
 longest tolerated low time is 63 lines, 103,950 cycles (0.93 ms), once per
 tile row.
 
+7.3 Frame cause bits (release 1.1)
+----------------------------------
+
+The cause bits of word 0 [8:0] are sticky from reset, so once a cause has
+been raised they no longer tell which later frames raised it again. Word 1
+[18:16] of the frame record tells that for the three causes after which
+checking goes on: gross (bit 16), bucket (bit 17) and status overflow
+(bit 18). The causes 2 to 7 get no frame bit, because the records that follow
+them are not specified (section 8).
+
+* A frame bit is set when its cause is raised after the previous frame record
+  entered the status FIFO and before the cycle in which this record is offered.
+* The bits are cleared only when a frame record enters the FIFO. Tile records
+  never clear them.
+* A frame record that is dropped (section 7.2) leaves the bits set, so the next
+  frame record that enters the FIFO carries the causes of both frames. Its lost
+  flag and frame number show the gap. The drop itself raises the status
+  overflow cause, so that record also has bit 18 set.
+* Reset clears the bits.
+
+A cause raised by the last beat of a frame lands in that frame's record. For a
+main transfer in cycle *t*, the compare runs in cycle *t* + 2 and its gross or
+bucket cause is held from cycle *t* + 3, the cycle in which ``fault`` rises.
+The frame's last tile record is offered in cycle *t* + 3 and its frame record
+in cycle *t* + 4, one cycle after the bit is held. A tile record dropped in
+cycle *t* + 3 raises the status overflow cause in that cycle, which the frame
+record of cycle *t* + 4 carries as well.
+
 8 Faults
 ========
 
 Each cause below sets a sticky bit that only reset clears. ``fault`` is the
-registered OR of the bits. The bits are reported in every frame record.
+registered OR of the bits. The bits are reported in every frame record. From
+release 1.1 the frame record also shows which of the gross, bucket and status
+overflow causes were raised for that frame (section 7.3).
 
 .. table:: Fault causes
 
@@ -412,7 +449,9 @@ or resource.
    * - Frame record and the last tile record of the frame
      - The tile record enters the FIFO first.
    * - Several fault causes in one cycle
-     - All their bits are set.
+     - All their bits are set, and for the gross, bucket and status overflow causes their frame bits too (section 7.3).
+   * - Gross, bucket or status overflow cause raised in the cycle in which a frame record enters the FIFO (release 1.1)
+     - The record that enters does not carry it. The bits are cleared by that push and the cause sets its bit again in the same cycle, so the next frame record that enters carries it. Within the rules of section 4 this does not occur: a gross or bucket cause needs a compared main beat, and the frame gap keeps the next frame's first compare at least 12 cycles after the previous frame's last beat, while no other record is offered in the cycle of a frame record.
 
 10 Reset
 ========
@@ -420,8 +459,8 @@ or resource.
 ``rst_n`` asserts asynchronously and is released through a two-stage
 synchronizer, which ``test_mode`` bypasses. The block has one clock and one
 reset domain. While the internal reset is asserted, no tap transfer is taken,
-``sts_tvalid`` is low and ``fault`` is low. A reset clears every fault cause,
-the bucket, the status FIFO (records not yet sent are lost), the tile counts,
+``sts_tvalid`` is low and ``fault`` is low. A reset clears every fault cause
+and, in release 1.1, the frame cause bits, the bucket, the status FIFO (records not yet sent are lost), the tile counts,
 the arming of both sides and the packet receiver's synchronization, and puts
 both banks at their reset values with the write bank incomplete. The first
 cycle after the internal reset ends is an ordinary cycle: a transfer in it is

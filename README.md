@@ -18,7 +18,7 @@ identically.*
 
 ## Release 1.0
 
-Release 1.0 is commit 32de1f7 (tag `v1.0`). Run release-1.0 built it
+Release 1.0 is commit 32de1f7 (the repository keeps no tags). Run release-1.0 built it
 with `make signoff THREADS=7` in a fresh clone, from synthesis to the
 hand-off views in one run, and ended with SIGNOFF PASS (29 checks
 passed; not applicable: frozen, rebuilt, levels, faults, record). `make release` (`signoff run --release`) on the
