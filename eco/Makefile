@@ -8,15 +8,18 @@ ROOT    := $(abspath $(ECO_DIR)/..)
 
 include $(ROOT)/flow/config.mk
 
-BASE   ?= build/flow
-BUILD  ?= build/eco1
-B       = $(ROOT)/$(BUILD)
-STAMPS  = $(B)/stamps
-SRC     = $(B)/src
+BASE     ?= build/flow
+BUILD    ?= build/eco1
+B         = $(ROOT)/$(BUILD)
+STAMPS    = $(B)/stamps
+SRC       = $(B)/src
+FLOW_DIR  = $(ROOT)/flow
+OPENROAD  = openroad -no_init -no_splash -exit -threads $(THREADS)
+PYDB      = openroad -no_splash -exit -python
 
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
-.PHONY: all src synth FORCE
+.PHONY: all src synth patch place FORCE
 
 all: src
 
@@ -47,3 +50,45 @@ $(SRC)/applied: $(call stamp,$(BASE_SOURCES) $(PATCHES))
 	touch $@
 
 src: $(SRC)/applied
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+# The frozen synthesis script on the patched RTL, in a flow folder of the
+# ECO's own, which the flow's finish and views stages later share
+FLOW_BUILD = $(BUILD)/flow
+SYNTH_V    = $(B)/flow/synth/$(TOP).v
+
+synth: $(SRC)/applied
+	$(MAKE) -C $(ROOT)/flow synth BUILD=$(FLOW_BUILD) DESIGN_JSON=eco/design.json THREADS=$(THREADS)
+
+$(SYNTH_V): synth
+
+# ======================================================================
+# Patch and placement
+# ======================================================================
+
+BASE_FINAL = $(BASE)/finish/$(TOP).odb
+PATCH_ODB  = $(B)/patch/$(TOP).odb
+PLACE_ODB  = $(B)/place/$(TOP).odb
+
+$(call stamp,$(FLOW_BUILD)/synth/$(TOP).v): $(SYNTH_V)
+$(call stamp,$(BUILD)/patch/$(TOP).odb):     $(PATCH_ODB)
+$(call stamp,$(BUILD)/place/$(TOP).odb):     $(PLACE_ODB)
+
+$(PATCH_ODB): $(call stamp,$(BASE_FINAL) $(FLOW_BUILD)/synth/$(TOP).v eco/patch_netlist.py eco/netlists.py \
+              scripts/scan_flush.py)
+	@mkdir -p $(@D)
+	cd $(ROOT) && $(PYDB) eco/patch_netlist.py --odb $(BASE_FINAL) --netlist $(FLOW_BUILD)/synth/$(TOP).v \
+	    --liberty $(SLOW_CELL_LIB) --out $@ --report $(BUILD)/patch > $(B)/patch/patch.log 2>&1 \
+	    || { cat $(B)/patch/patch.log; exit 1; }
+	@grep '^patch_netlist' $(B)/patch/patch.log
+
+$(PLACE_ODB): $(call stamp,$(BUILD)/patch/$(TOP).odb eco/place.tcl)
+	@mkdir -p $(@D)
+	cd $(ROOT) && STAGE_INPUT=$(BUILD)/patch/$(TOP).odb NEW_CELLS=$(BUILD)/patch/new_cells.txt \
+	    STAGE_OUTPUT=$@ REPORT_DIR=$(BUILD)/place $(OPENROAD) -log $(BUILD)/place/place.log eco/place.tcl
+
+patch: $(PATCH_ODB)
+place: $(PLACE_ODB)
