@@ -5,22 +5,27 @@
 
 THREADS ?= 7
 SIGNOFF  = signoff run signoff/velvetleaf_lsc.toml
+SIGNOFF_ECO1 = signoff run signoff/velvetleaf_lsc_eco1.toml
 PLACED   = build/flow/place/velvetleaf_lsc.odb
 
-.PHONY: test model-test bench-check flow-place floorplan-check early script-tests scan-flush enable-slack xcheck \
-        place views signoff release clean
+.PHONY: test model-test bench-check eco1-bench-check flow-place floorplan-check early script-tests scan-flush \
+        enable-slack xcheck place views eco1-src eco1-views signoff release clean
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-test: model-test bench-check flow-place floorplan-check early script-tests
+test: model-test bench-check eco1-bench-check flow-place floorplan-check early script-tests
 
 model-test:
 	python3 -m pytest -q -m "not slow" tests
 
 bench-check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# Release 1.1's patched RTL and bench, in a copy under build/eco1/src
+eco1-bench-check: eco1-src
+	$(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
 
 flow-place:
 	$(MAKE) -C flow place THREADS=$(THREADS)
@@ -53,17 +58,27 @@ xcheck:
 # Sign-off
 # ======================================================================
 
-# Every stage to GDS and the hand-off views, then the sign-off command,
-# which writes its figures to runs/signoff.csv,
-# and the project's own checks on the final database. Each step runs
-# even when an earlier one fails, and the target fails if any did.
-FINAL   = build/flow/finish/velvetleaf_lsc.odb
-VIEWS   = build/flow/views
+# Every stage to GDS and the hand-off views of release 1.0, then the ECO
+# of release 1.1 on its final database, then the sign-off command on both
+# levels, which writes their figures to runs/signoff.csv, and the
+# project's own checks on both final databases. Each step runs even when
+# an earlier one fails, and the target fails if any did.
+FINAL        = build/flow/finish/velvetleaf_lsc.odb
+VIEWS        = build/flow/views
+ECO1_FINAL   = build/eco1/flow/finish/velvetleaf_lsc.odb
+ECO1_VIEWS   = build/eco1/flow/views
+FLOORPLAN    = build/flow/floorplan/velvetleaf_lsc.odb
 
 views:
 	$(MAKE) -C flow views THREADS=$(THREADS)
 
-signoff: views
+eco1-src:
+	$(MAKE) -C eco src
+
+eco1-views: views
+	$(MAKE) -C eco views THREADS=$(THREADS)
+
+signoff: views eco1-views
 	@status=0; \
 	$(SIGNOFF) -j $(THREADS) --record || status=1; \
 	python3 scripts/scan_flush.py $(FINAL) --threads 4 --out build/scripts/scan_flush_final || status=1; \
@@ -72,12 +87,25 @@ signoff: views
 	python3 scripts/enable_slack.py $(FINAL) --spef-slow $(VIEWS)/velvetleaf_lsc_slow.spef \
 	    --spef-fast $(VIEWS)/velvetleaf_lsc_fast.spef --report build/scripts/enable_slack.rpt || status=1; \
 	$(MAKE) -C flow check-floorplan THREADS=$(THREADS) || status=1; \
+	$(SIGNOFF_ECO1) -j $(THREADS) --record || status=1; \
+	python3 scripts/scan_flush.py $(ECO1_FINAL) --threads 4 --out build/scripts/scan_flush_eco1 || status=1; \
+	python3 scripts/xcheck.py --netlist build/eco1/flow/synth/velvetleaf_lsc.v --out build/scripts/xcheck_eco1_synth \
+	    || status=1; \
+	python3 scripts/xcheck.py --netlist $(ECO1_VIEWS)/velvetleaf_lsc.v --out build/scripts/xcheck_eco1_final || status=1; \
+	python3 scripts/enable_slack.py $(ECO1_FINAL) --spef-slow $(ECO1_VIEWS)/velvetleaf_lsc_slow.spef \
+	    --spef-fast $(ECO1_VIEWS)/velvetleaf_lsc_fast.spef --report build/scripts/enable_slack_eco1.rpt \
+	    --out build/scripts/enable_slack_eco1 || status=1; \
+	openroad -no_splash -exit -python scripts/check_floorplan.py --floorplan $(FLOORPLAN) --placed $(ECO1_FINAL) \
+	    || status=1; \
 	exit $$status
 
-# The release bars on the same build: nothing may be open. On a block of
+# The release bars on the same builds: nothing may be open. On a block of
 # over 10,000 cells they leave out the kit's extra DRC rules.
-release: views
-	$(SIGNOFF) -j $(THREADS) --release --out build/signoff_release
+release: views eco1-views
+	@status=0; \
+	$(SIGNOFF) -j $(THREADS) --release --out build/signoff_release || status=1; \
+	$(SIGNOFF_ECO1) -j $(THREADS) --release --out build/signoff_release_eco1 || status=1; \
+	exit $$status
 
 # ======================================================================
 # Flow

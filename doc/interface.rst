@@ -377,9 +377,11 @@ them are not specified (section 8).
 * The bits are cleared only when a frame record enters the FIFO. Tile records
   never clear them.
 * A frame record that is dropped (section 7.2) leaves the bits set, so the next
-  frame record that enters the FIFO carries the causes of both frames. Its lost
-  flag and frame number show the gap. The drop itself raises the status
-  overflow cause, so that record also has bit 18 set.
+  frame record that enters the FIFO carries the causes of both frames. Its
+  frame number shows the gap, and the first record that enters after the drop
+  (most often a tile record of the next frame) carries the lost flag. The drop
+  itself raises the status overflow cause, so the next frame record also has
+  bit 18 set.
 * Reset clears the bits.
 
 A cause raised by the last beat of a frame lands in that frame's record. For a

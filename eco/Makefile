@@ -19,7 +19,7 @@ PYDB      = openroad -no_splash -exit -python
 
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
-.PHONY: all src synth patch place FORCE
+.PHONY: all src synth patch place views FORCE
 
 all: src
 
@@ -92,3 +92,21 @@ $(PLACE_ODB): $(call stamp,$(BUILD)/patch/$(TOP).odb eco/place.tcl)
 
 patch: $(PATCH_ODB)
 place: $(PLACE_ODB)
+
+# ======================================================================
+# Finish and hand-off views
+# ======================================================================
+
+# The flow's own finish and views stages run on the ECO's routed
+# database. Make is told that the routed database and the placement and
+# floorplan that the views' abstract check reads are not to be remade:
+# the pins and outline are release 1.0's, and the routed database is this
+# Makefile's.
+ECO_ODB     = $(B)/flow/eco/$(TOP).odb
+
+views: $(ECO_ODB)
+	@mkdir -p $(B)/flow/place $(B)/flow/floorplan
+	ln -sfnr $(ROOT)/$(BASE)/place/$(TOP).odb $(B)/flow/place/$(TOP).odb
+	ln -sfnr $(ROOT)/$(BASE)/floorplan/$(TOP).odb $(B)/flow/floorplan/$(TOP).odb
+	$(MAKE) -C $(ROOT)/flow views BUILD=$(FLOW_BUILD) THREADS=$(THREADS) \
+	    -o $(ECO_ODB) -o $(B)/flow/place/$(TOP).odb -o $(B)/flow/floorplan/$(TOP).odb

@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/vectors"
+      "eco/vectors"
     ],
     "seconds": 40,
     "plusargs": [
@@ -50,12 +50,12 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=config",
-      "+test=errors",
+      "+test=errors,frame_bits",
       "+test=lead",
       "+test=hblank",
       "+test=borders",
       "+test=reset,test_mode",
-      "+test=backpressure,fifo_collision",
+      "+test=backpressure,fifo_collision,frame_drops",
       "+test=workload",
       "+test=model"
     ]

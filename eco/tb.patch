@@ -1,0 +1,396 @@
+--- a/tb/lsc_tb_scoreboard.sv
++++ b/tb/lsc_tb_scoreboard.sv
+@@ -53,6 +53,8 @@
+   int          fifo_records;
+   bit          model_check;
+   logic [32:0] model_words[$];
++  logic [63:0] frame_records[$];
++  int          gross_after_tile_end;
+ 
+   // ====================================================================
+   // Model state
+@@ -81,6 +83,7 @@
+   int          expected_base;
+   bit          half;
+   logic [31:0] first_word;
++  logic [2:0]  frame_bits;
+ 
+   // Status overflow window
+   bit          overflow_window;
+@@ -117,6 +120,7 @@
+   int          tile_max [TILES];
+   int          bucket;
+   int          frame_number;
++  int          tile_end_cycle;
+ 
+   initial begin
+     errors = 0;
+@@ -126,6 +130,7 @@
+     nonzero_tiles = 0;
+     beats_checked = 0;
+     records_checked = 0;
++    gross_after_tile_end = 0;
+     model_check = 0;
+     judged = 0;
+     quiet = 0;
+@@ -154,6 +159,8 @@
+     pending = 0;
+     half = 0;
+     first_word = '0;
++    frame_bits = '0;
++    frame_records.delete();
+     causes = '0;
+     unspecified = 0;
+     lost_seen = 0;
+@@ -193,6 +200,7 @@
+     clear_tiles();
+     bucket = 0;
+     frame_number = 0;
++    tile_end_cycle = -1;
+   endfunction
+ 
+   function automatic void clear_tiles();
+@@ -211,7 +219,10 @@
+     if (!causes[cause])
+       $display("note: cycle %0d: cause %0d expected: %s", t, cause, why);
+     causes[cause] = 1;
++    if (cause == CAUSE_BUCKET)
++      frame_bits[1] = 1;
+     if (cause == CAUSE_GROSS) begin
++      frame_bits[0] = 1;
+       if (gross_cycle < 0 && !fault_high && allowed_from == NEVER)
+         gross_cycle = t;
+       if (t + 3 < allowed_from)
+@@ -320,8 +331,8 @@
+                        record[60:53], record[52:47], record[61], record[41:32],
+                        record[9:0], record[19:10], record[29:20]);
+     if (record[63:62] == 2'b10)
+-      return $sformatf("frame %0d lost %0d causes %03h bucket %0d",
+-                       record[60:53], record[61], record[40:32], record[15:0]);
++      return $sformatf("frame %0d lost %0d causes %03h frame bits %03b bucket %0d",
++                       record[60:53], record[61], record[40:32], record[18:16], record[15:0]);
+     return $sformatf("bad record %016h", record);
+   endfunction
+ 
+@@ -365,6 +376,8 @@
+     if (out_last !== 1'b1)
+       error("sts_tlast low on the second word of a record");
+     record = {first_word, out_data};
++    if (record[63:62] == 2'b10)
++      frame_records.push_back(record);
+ 
+     // The first record after the drops carries the lost flag, and every later one is exact
+     if (overflow_window && record[61]) begin
+@@ -377,6 +390,7 @@
+       if (!(kept == 21 || kept == 25 || kept == 31 || kept == 33 || kept == 41))
+         error($sformatf("%0d records kept before the loss, expected 2*T+2 words", kept));
+       while (expected_base < overflow_release && expected.size() > 0) begin
++        record_dropped(0);
+         void'(expected.pop_front());
+         expected_base++;
+       end
+@@ -404,6 +418,27 @@
+     pending = expected.size();
+   endfunction
+ 
++  // A drop raises the status overflow cause, which every later frame record shows. A dropped
++  // frame record leaves its frame bits set, and the next frame record that enters carries
++  // them with the drop's own bit.
++  function automatic void record_dropped(int index);
++    logic [2:0] carried;
++    bit placed;
++    carried = 3'b100;
++    if (expected[index][63:62] == 2'b10)
++      carried |= expected[index][18:16];
++    placed = 0;
++    for (int i = index + 1; i < expected.size(); i++)
++      if (expected[i][63:62] == 2'b10) begin
++        expected[i][32 + CAUSE_OVERFLOW] = 1'b1;
++        if (!placed)
++          expected[i][18:16] = expected[i][18:16] | carried;
++        placed = 1;
++      end
++    if (!placed)
++      frame_bits |= carried;
++  endfunction
++
+   // Called by the test at the end of a phase, when every record should have arrived
+   function automatic void check_drained(string phase);
+     if (unspecified)
+@@ -667,6 +702,8 @@
+     beats_checked++;
+     if (gross_beat)
+       raise(CAUSE_GROSS, t, "difference above the gross limit");
++    if (gross_beat && tile_end_cycle == t - 1)
++      gross_after_tile_end++;
+ 
+     // Tile of this beat
+     column = (2 * main_word) / tile_w;
+@@ -702,6 +739,7 @@
+       record[31:0]  = {2'b00, 10'(tile_count[column][2]), 10'(tile_count[column][1]),
+                        10'(tile_count[column][0])};
+       push_record(record);
++      tile_end_cycle = t;
+       if (record[29:0] != 0)
+         nonzero_tiles++;
+       tile_max[column] = 0;
+@@ -720,8 +758,9 @@
+     main_seq_words = 0;
+     if (main_line == height) begin
+       record[63:32] = {2'b10, 1'b0, 8'(frame_number), 12'b0, causes};
+-      record[31:0]  = {16'b0, 16'(bucket)};
++      record[31:0]  = {13'b0, frame_bits, 16'(bucket)};
+       push_record(record);
++      frame_bits = '0;
+       frame_number = (frame_number + 1) % 256;
+       main_end[main_frame % FRAMES] = t;
+       main_frames_done = main_frame + 1;
+--- a/tb/velvetleaf_lsc_tb.sv
++++ b/tb/velvetleaf_lsc_tb.sv
+@@ -162,11 +162,12 @@
+   // Status stream ready
+   // ====================================================================
+ 
+-  int sts_mode;          // 0 ready, 1 random, 2 held low, 3 single cycles
++  int sts_mode;          // 0 ready, 1 random, 2 held low, 3 single cycles, 4 low until a cycle
+   int sts_low_percent;
+   int sts_pulse_cycle;
+   bit sts_aimed;
+   int sts_aim_offset;
++  int sts_ready_from;
+ 
+   initial begin
+     sts_mode = 0;
+@@ -174,6 +175,7 @@
+     sts_pulse_cycle = -1;
+     sts_aimed = 0;
+     sts_aim_offset = 0;
++    sts_ready_from = 0;
+     sts_tready = 0;
+   end
+ 
+@@ -185,6 +187,7 @@
+       0:       sts_tready <= 1;
+       1:       sts_tready <= (sts_random % 100) >= sts_low_percent;
+       3:       sts_tready <= (cycle == sts_pulse_cycle) || aimed_cycle();
++      4:       sts_tready <= cycle >= sts_ready_from;
+       default: sts_tready <= 0;
+     endcase
+   end
+@@ -1335,7 +1338,7 @@
+     int count;
+     regs_t unused;
+ 
+-    directory = "tests/cases/vectors";
++    directory = "eco/vectors";
+     if (!readable({directory, "/raw.hex"}) || !readable({directory, "/main.hex"}) ||
+         !readable({directory, "/status.hex"}) || !readable({directory, "/causes.hex"})) begin
+       fail("model: vector files missing");
+@@ -1496,6 +1499,7 @@
+         if (index < 0 || index >= scoreboard.expected.size())
+           fail("status FIFO model: record not waiting in the scoreboard");
+         else if (edit_drop.pop_front()) begin
++          scoreboard.record_dropped(index);
+           scoreboard.expected.delete(index);
+           scoreboard.pending = scoreboard.expected.size();
+           records_removed++;
+@@ -1701,6 +1705,190 @@
+   endtask
+ 
+   // ====================================================================
++  // frame_bits: frame cause bits of word 1 [18:16]
++  // ====================================================================
++
++  // Frame record number index since the last reset, against the values written in the test
++  function automatic void expect_frame_bits(string name, int index, int number, bit lost,
++                                            logic [2:0] bits);
++    logic [63:0] record;
++    if (index >= scoreboard.frame_records.size()) begin
++      fail($sformatf("%s: frame record %0d not received", name, index));
++      return;
++    end
++    record = scoreboard.frame_records[index];
++    if (record[60:53] != 8'(number) || record[61] != lost || record[18:16] != bits)
++      fail($sformatf("%s: frame %0d lost %0d bits %03b, expected frame %0d lost %0d bits %03b",
++                     name, record[60:53], record[61], record[18:16], number, lost, bits));
++  endfunction
++
++  function automatic void expect_frame_count(string name, int count);
++    if (scoreboard.frame_records.size() != count)
++      fail($sformatf("%s: %0d frame records, %0d expected", name,
++                     scoreboard.frame_records.size(), count));
++  endfunction
++
++  function automatic regs_t gross_regs(int width, int height, int tile_w, int tile_h);
++    regs_t r;
++    r = with_limits(make_regs(width, height, tile_w, tile_h, 1), 4, 64);
++    r[REG_BUCKET_LIMIT] = 16'hffff;
++    return r;
++  endfunction
++
++  // The leak empties the bucket at every line end, so only a single error beat crosses the limit
++  function automatic regs_t bucket_regs(int width, int height, int tile_w, int tile_h);
++    regs_t r;
++    r = with_limits(make_regs(width, height, tile_w, tile_h, 2), 4, 1023);
++    r[REG_BUCKET_INC]   = 16'd200;
++    r[REG_BUCKET_LEAK]  = 16'hffff;
++    r[REG_BUCKET_LIMIT] = 16'd150;
++    return r;
++  endfunction
++
++  task automatic test_frame_bits();
++    regs_t r;
++    int index;
++    int hits;
++
++    // Gross difference on a middle beat and on the last beat, each followed by a clean frame
++    new_phase("gross frame bit");
++    r = gross_regs(64, 8, 16, 4);
++    index = raw_frames_queued;
++    main_pipe.add_error(index, 20, 2, 1, 100);
++    main_pipe.add_error(index + 2, 63, 7, 2, 100);
++    void'(frames(r, PATTERN_MID, 4));
++    end_phase("gross frame bit");
++    expect_frame_count("gross frame bit", 4);
++    expect_frame_bits("gross on a middle beat", 0, 0, 0, 3'b001);
++    expect_frame_bits("clean frame after a gross", 1, 1, 0, 3'b000);
++    expect_frame_bits("gross on the last beat", 2, 2, 0, 3'b001);
++    expect_frame_bits("clean frame after a gross on the last beat", 3, 3, 0, 3'b000);
++
++    // Bucket limit crossed by the last beat of a middle line, then of the last line
++    new_phase("bucket frame bit");
++    r = bucket_regs(64, 8, 16, 4);
++    index = raw_frames_queued;
++    main_pipe.add_error(index, 62, 3, 0, 30);
++    main_pipe.add_error(index + 2, 63, 7, 1, 30);
++    void'(frames(r, PATTERN_MID, 3));
++    end_phase("bucket frame bit");
++    expect_frame_count("bucket frame bit", 3);
++    expect_frame_bits("bucket on the last beat of a line", 0, 0, 0, 3'b010);
++    expect_frame_bits("clean frame after a bucket fault", 1, 1, 0, 3'b000);
++    expect_frame_bits("bucket on the last beat of a frame", 2, 2, 0, 3'b010);
++
++    // Gross raised in the cycle in which tile 0 of row 0 is pushed: the beat after its last one
++    new_phase("gross at a tile record push");
++    r = gross_regs(64, 8, 16, 4);
++    index = raw_frames_queued;
++    hits = scoreboard.gross_after_tile_end;
++    main_pipe.add_error(index, 16, 3, 0, 100);
++    void'(frames(r, PATTERN_MID, 2));
++    end_phase("gross at a tile record push");
++    if (scoreboard.gross_after_tile_end == hits)
++      fail("gross at a tile record push: no gross beat in the cycle after a tile end");
++    expect_frame_count("gross at a tile record push", 2);
++    expect_frame_bits("gross at a tile record push", 0, 0, 0, 3'b001);
++    expect_frame_bits("clean frame after a gross at a tile record push", 1, 1, 0, 3'b000);
++
++    // Reset in mid-frame after a gross difference and before that frame's record
++    new_phase("reset in mid-frame");
++    r = gross_regs(64, 12, 16, 4);
++    index = raw_frames_queued;
++    main_pipe.add_error(index, 5, 2, 0, 100);
++    fork
++      begin
++        while (!(main_pipe.frame == index && main_pipe.line == 6))
++          @(negedge clk);
++        if (fault !== 1'b1)
++          fail("reset in mid-frame: fault low before the reset");
++        reset_pulse(4);
++      end
++    join_none
++    void'(frames(r, PATTERN_MID));
++    void'(frames(r, PATTERN_MID, 2));
++    end_phase("reset in mid-frame");
++    expect_clean("reset in mid-frame");
++    expect_frame_count("reset in mid-frame", 2);
++    expect_frame_bits("first frame after a reset in mid-frame", 0, 0, 0, 3'b000);
++    expect_frame_bits("second frame after a reset in mid-frame", 1, 1, 0, 3'b000);
++  endtask
++
++  // ====================================================================
++  // frame_drops: frame cause bits across dropped records
++  // ====================================================================
++
++  // sts_tready rises 2 cycles after the last main transfer of frame index, so that the last
++  // tile record (offered 3 cycles after it) finds the FIFO full and the frame record (4 cycles
++  // after it) finds two free words.
++  task automatic release_before_frame_record(int index);
++    fork
++      begin
++        while (main_pipe.frame <= index)
++          @(negedge clk);
++        sts_ready_from = main_pipe.last_frame_end_cycle + 2;
++      end
++    join_none
++  endtask
++
++  task automatic test_frame_drops();
++    regs_t r;
++    regs_t single_tile;
++    int index;
++    int tiles;
++    int dropped;
++
++    if (fifo_depth == 0)
++      measure_fifo_depth();
++
++    // Frame 0 loses its frame record, and frame 1's frame record is the next record to enter.
++    // The gross difference is on line 0, ahead of the first drop, to keep its latency figure.
++    new_phase("frame record dropped");
++    fifo_tracking = 1;
++    sts_mode = 4;
++    sts_ready_from = scoreboard.NEVER;
++    r = gross_regs(160, 8, 8, 2);
++    single_tile = bucket_regs(32, 8, 32, 8);
++    index = raw_frames_queued;
++    main_pipe.add_error(index, 50, 0, 1, 100);
++    main_pipe.add_error(index + 1, 10, 4, 0, 30);
++    release_before_frame_record(index + 1);
++    void'(frames(r, PATTERN_RANDOM));
++    void'(frames(single_tile, PATTERN_RANDOM));
++    end_phase("frame record dropped");
++    fifo_tracking = 0;
++    sts_mode = 0;
++    expect_frame_count("frame record dropped", 1);
++    expect_frame_bits("frame record after a dropped one", 0, 1, 1, 3'b111);
++
++    // Frame 0 and all tiles of frame 1 but its last fill the FIFO, so the last tile record is
++    // dropped in the cycle before the frame record is offered
++    new_phase("last tile record dropped");
++    tiles = fifo_depth / 2 - 1;
++    if (tiles % 2 != 0 || tiles / 2 > MAX_COLUMNS)
++      fail($sformatf("last tile record dropped: no frame of %0d tiles in two rows", tiles));
++    fifo_tracking = 1;
++    sts_mode = 4;
++    sts_ready_from = scoreboard.NEVER;
++    dropped = drops;
++    single_tile = gross_regs(32, 8, 32, 8);
++    r = gross_regs(8 * (tiles / 2), 8, 8, 4);
++    index = raw_frames_queued;
++    main_pipe.add_error(index, 12, 5, 2, 100);
++    release_before_frame_record(index + 1);
++    void'(frames(single_tile, PATTERN_MID));
++    void'(frames(r, PATTERN_MID));
++    end_phase("last tile record dropped");
++    fifo_tracking = 0;
++    sts_mode = 0;
++    if (drops != dropped + 1)
++      fail($sformatf("last tile record dropped: %0d records dropped, one expected", drops - dropped));
++    expect_frame_count("last tile record dropped", 2);
++    expect_frame_bits("frame before the full FIFO", 0, 0, 0, 3'b001);
++    expect_frame_bits("frame record after its dropped last tile", 1, 1, 1, 3'b100);
++  endtask
++
++  // ====================================================================
+   // Test selection
+   // ====================================================================
+ 
+@@ -1739,6 +1927,8 @@
+         "backpressure":   test_backpressure();
+         "fifo_collision": test_fifo_collision();
+         "test_mode":      test_test_mode();
++        "frame_bits":     test_frame_bits();
++        "frame_drops":    test_frame_drops();
+         "workload":       test_workload();
+         "model":          test_model();
+         default:          fail({"unknown test ", name});

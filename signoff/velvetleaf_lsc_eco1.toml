@@ -96,3 +96,14 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the synchronizer, so the tester drives every register's reset straight from the pin and holds it steady while shifting"
+
+# ======================================================================
+# Frozen against release 1.0
+# ======================================================================
+
+# The ECO edits release 1.0's final database as make rebuilds it. Ports,
+# pins, outline, placement and clock tree stay, but for the cells that the
+# ECO adds, removes or resizes, which its stages list in the included file.
+[frozen]
+start = "build/flow/finish/velvetleaf_lsc.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
