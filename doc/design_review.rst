@@ -16,7 +16,10 @@ the plan, and from a second set of cases worked out later from the plan and
 the requirements alone. Each finding is a case that failed on the plan as it
 then stood. The specification (design plan and interface specification)
 carries every fix, and each finding has a testbench run, an assertion or a
-flow run that covers it. Run names are those of the testbench plan.
+flow run that covers it. Run names are those of the testbench plan. The
+findings ECO-1 to ECO-5 come from a review of the release 1.1 plan, the
+functional ECO on release 1.0, and their runs are those of the release 1.1
+record.
 
 2 Findings
 ==========
@@ -93,6 +96,32 @@ test or run.
      - Medium
      - After reset the first configuration beat starts a packet, and shorter packets are discarded without a fault until one packet of the expected length has ended.
      - Run ``config``: reset released in the middle of a packet
+
+   * - ECO-1
+     - The release 1.1 plan rerouted only the changed nets, but release 1.0's partial reroutes read back 306,191 violations, so its timing ECO stage removes the wires of all signal nets.
+     - High
+     - The ECO routes the changed nets with every other wire in place and never extracts in the routing session. Extraction, repair and routing are three sessions a round.
+     - Run eco-route-1.0 (two rounds on release 1.0's database) and run eco1-a (release 1.1 record, sections 3 and 4): router violations by pass, nets rerouted, and the nets-rerouted goal of the ECO level
+   * - ECO-2
+     - Copied by register fan-in, the bucket comparison (about 200 gates) would be duplicated beside the old one.
+     - Medium
+     - The patch taps existing nets that a proof shows equal, and copies only gates that have no equal. The cells added are counted on the resynthesized netlist first.
+     - Run eco1-a: 13 taps and the 78 changed endpoints proved with z3, 11 gates and 3 registers added against 532 gates in the changed cones; equivalence and the cells-added goal of the ECO level
+   * - ECO-3
+     - The sweep removes the old frame-record select gates, and placement moves resized cells, so a frozen placement check fails on cells that the except list does not name.
+     - Medium
+     - The ECO stages record every cell that they add, remove or resize, ``eco/frozen_except.py`` writes the except list from those records, and every other cell is locked while cells are placed.
+     - The frozen check of the ECO level in run eco1-a
+   * - ECO-4
+     - Clearing the frame bits on every offer lost a gross cause of the last beat (cleared by the last tile record) and the causes of a dropped frame record.
+     - Medium
+     - The bits clear only when a frame record enters the FIFO, and a dropped frame record's causes stay for the next one (interface specification, section 7.3).
+     - Runs ``errors,frame_bits`` (gross on the last beat) and ``backpressure,fifo_collision,frame_drops`` (dropped frame record) of the release 1.1 bench, and the model tests of ``tests/test_eco_model.py``
+   * - ECO-5
+     - After an underrun every record is unspecified, so no test could show a frame bit for causes 2 to 7.
+     - Low
+     - Frame bits only for gross, bucket and status overflow, in word 1 [18:16].
+     - Mutants of the ECO level (30 of 30 and 20 of 20 caught in run eco1-ci)
 
 3 Open points
 =============

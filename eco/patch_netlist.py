@@ -118,10 +118,16 @@ class Patch:
         """A database net with the function of the new netlist's net: an
         equal existing net, an inverter on a complementary one, or a copy
         of the net's driver on realized inputs."""
-        if net in self.realized:
-            return self.realized[net]
         word = self.new_values[net]
         equal = [name for name in self.index.get(signature(word), []) if name not in self.dead]
+        if net in self.realized:
+            # A tapped net that has run out of room hands on to an equal one
+            result = self.realized[net]
+            name = plain_name(result.getName())
+            roomy = [other for other in equal if len(self.loads(other)) < FANOUT]
+            if name not in equal or len(self.loads(name)) < FANOUT or not roomy:
+                return result
+            del self.realized[net]
         constant = same(word, ZEROS) or same(word, ONES)
         driver = self.new.driver.get(net)
         if equal and not constant:
@@ -459,8 +465,8 @@ def main():
           f"and {cone_nets} nets")
 
     # Reports
-    live = {plain_name(net.getName()) for net in block.getNets()}
-    changed_nets = sorted(net for net in patch.changed_nets if net in live)
+    live = {plain_name(net.getName()): net.getName() for net in block.getNets()}
+    changed_nets = sorted(live[net] for net in patch.changed_nets if net in live)
     (report / "changed_nets.txt").write_text("".join(f"{net}\n" for net in changed_nets))
     (report / "new_cells.txt").write_text("".join(f"{patch.inst(name).getName()}\n" for name in names))
     masters = defaultdict(int)

@@ -34,6 +34,47 @@ check_placement -verbose
 global_connect
 
 # ======================================================================
+# Global routes of the changed nets
+# ======================================================================
+
+# The detailed router takes a net's route from its stored guides, and the
+# nets that the patch made have none. In a fresh session the incremental
+# global router saw none of the patch's changes and routed no net, so the
+# block is routed globally again, with every wire held apart meanwhile so
+# that the global router does not take the routed nets as fixed wiring.
+# The detailed router keeps the wires of the nets that have one. The
+# changed nets' old wires are dropped.
+source $::env(RC_SETTINGS)
+source $::env(FLOW_DIR)/route_setup.tcl
+
+set channel [open $::env(CHANGED_NETS)]
+set changed [dict create]
+foreach name [split [string trim [read $channel]] "\n"] {
+    dict set changed $name 1
+}
+close $channel
+
+set held [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        $wire detach
+        dict set held [$net getName] $wire
+    }
+}
+
+global_route -grid_origin [list 0 $origin] -allow_congestion \
+    -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
+
+dict for {name wire} $held {
+    if {[dict exists $changed $name]} {
+        odb::dbWire_destroy $wire
+    } else {
+        $wire attach [$block findNet $name]
+    }
+}
+
+# ======================================================================
 # Places
 # ======================================================================
 

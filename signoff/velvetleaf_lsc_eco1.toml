@@ -3,7 +3,8 @@
 # Sign-off of release 1.1, the functional ECO
 # ----------------------------------------------------------------------
 
-include = ["signoff/velvetleaf_lsc.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/velvetleaf_lsc.limits.toml", "signoff/power_sources.toml",
+           "signoff/velvetleaf_lsc_eco1.frozen.toml"]
 design  = "eco/design.json"
 
 # The ECO's build folder, which a run may point elsewhere with -D
@@ -98,12 +99,18 @@ modes  = ["shift"]
 reason = "test_mode bypasses the synchronizer, so the tester drives every register's reset straight from the pin and holds it steady while shifting"
 
 # ======================================================================
-# Frozen against release 1.0
+# Frozen against release 1.0 and the ECO's own goals
 # ======================================================================
 
-# The ECO edits release 1.0's final database as make rebuilds it. Ports,
-# pins, outline, placement and clock tree stay, but for the cells that the
-# ECO adds, removes or resizes, which its stages list in the included file.
-[frozen]
-start = "build/flow/finish/velvetleaf_lsc.odb"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The frozen table is in the included file, which eco/frozen_except.py
+# writes from the ECO stages' records. The goals bound what the ECO adds
+# and reroutes by what copying the changed registers' fan-in cones from
+# the resynthesized netlist would take: 532 gates and the 3 new registers
+# in 613 nets (patch record, build/eco1/patch/patch.json).
+[[goal]]
+figure = "cells_added"
+max    = 535
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 613
