@@ -163,7 +163,9 @@ signed off.
 | Icarus Verilog | Four-state reset check |
 | KLayout | GDS |
 | ImageMagick `convert` | Layout pictures (palette and size) |
-| Python 3 with pytest | Reference model, its tests and the project's checks |
+| Python 3 with pytest and NumPy | Reference model, its tests, the project's checks and the ECO's netlist patch |
+| z3 | Proofs of the ECO's tapped nets and changed registers |
+| `patch` | Applies the release 1.1 patches to a copy of the RTL, bench and model |
 
 The standard cells' LEF, Liberty and GDS and the technology LEF are read in
 place from the OpenROAD flow's IHP SG13G2 platform
@@ -174,9 +176,11 @@ SRAM's views come from the kit in `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | Does |
 |---|---|
-| `make test` | The test command of continuous integration: model tests, `signoff` lock, design, bench, coverage and mutants, the flow through placement, the floorplan check, the early sign-off run and the project scripts on the placed database |
-| `make signoff` | Every stage to GDS and the hand-off views in `build/flow/`, then `signoff run` and the project's checks on the final database (several hours) |
-| `make release` | `signoff run --release` on the same build, in `build/signoff_release/` |
+| `make test` | The test command of continuous integration: model tests, `signoff` lock, design, bench, coverage and mutants of both levels, the flow through placement, the floorplan check, the early sign-off run and the project scripts on the placed database |
+| `make signoff` | Every stage to GDS and the hand-off views of release 1.0 in `build/flow/`, the ECO of release 1.1 and its views in `build/eco1/`, then `signoff run` and the project's checks on both final databases (several hours) |
+| `make release` | `signoff run --release` on both builds, in `build/signoff_release/` and `build/signoff_release_eco1/` |
+| `make eco1-views` | Release 1.0's views, then the ECO (`make -C eco views`: patched sources, synthesis, patch, placement, routing and repair rounds, frozen table, finish and views) |
+| `make eco1-bench-check` | The ECO level's lock, design, bench, coverage and mutants |
 | `make views` | The flow to the hand-off views only, with their checks |
 | `make place` | The flow through placement |
 | `make scan-flush`, `make xcheck`, `make enable-slack` | One project check on the placed database or the synthesized netlist |
@@ -198,6 +202,7 @@ where compared (release-1 record, section 2.3).
 | `tb/` | Testbench and its test plan |
 | `model/` | Bit-exact reference model and the vector generator |
 | `tests/` | Model tests, project-script tests, `cases/` with the project's own test inputs |
+| `eco/` | Release 1.1: the RTL, bench and model patches, the ECO's model vectors, its design file and its stages (`eco/Makefile`) |
 | `constraints/` | SDC of both modes |
 | `flow/` | The team's OpenROAD and Yosys flow under make, ECO stage included |
 | `scripts/` | Project checks (floorplan, scan flush, four-state check, enable slack, IR feed points), build comparison, run-table rows, slack correlation |
