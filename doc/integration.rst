@@ -553,3 +553,40 @@ before tape-out.
 * The raw tap leads the main-output tap within rules 1 to 3 of the interface
   specification, section 4, and a complete configuration packet is sent in
   every vertical blanking.
+
+9 Release 1.1
+=============
+
+Release 1.1 is an all-layer functional ECO on release 1.0's routed block.
+The only change at the ports is the content of the frame record: word 1
+[18:16] carries the gross, bucket and status overflow causes raised for
+that frame (interface specification, section 7.3). Release 1.0 drives zero
+there, so software that reads release 1.0's records reads release 1.1's
+unchanged. Pins, pin order, outline, supply pins and clock tree are release
+1.0's, and the sign-off's frozen check holds them so.
+
+The views of release 1.1 are built by ``make eco1-views`` in
+``build/eco1/flow/views/``, with the same files, names and checks as
+release 1.0's (section 2). The abstract LEF has release 1.0's pins and
+outline. The figures below come from run eco1-a (release 1.1 record) and
+are set beside release 1.0's.
+
+.. table:: Release 1.1 against release 1.0
+
+   ===============================  ======================  ======================
+   Figure                           Release 1.0             Release 1.1
+   ===============================  ======================  ======================
+   Setup, func, slow corner         +0.452 ns               +0.474 ns
+   Hold, worst corner               +0.096 ns (fast)        +0.098 ns (fast)
+   Setup, shift, slow corner        +27.946 ns              +27.945 ns
+   Standard cells without fill      35,487                  35,526
+   Scan flops                       5,365                   5,368
+   Power on the workload            44.7 mW                 44.8 mW
+   Static IR drop, worst rail       0.16%                   0.16%
+   Sign-off                         SIGNOFF PASS            SIGNOFF PASS
+                                    (release-1.0)           (eco1-a)
+   ===============================  ======================  ======================
+
+The three new flops lengthen scan chains 1, 2 and 3 to 672 flops each
+(5,368 scan flops in all). The scan flush passes on the ECO database with
+those lengths.

@@ -190,3 +190,47 @@ alone on run eco1-a's database::
 The bench, coverage and mutants of the ECO level passed in run eco1-ci
 (15 of 15 bench items, lines 551 of 551, branches 198 of 199, mutants 30 of
 30 and 20 of 20).
+
+The whole run of the ECO level on run eco1-a's database, with ``--record``,
+ended::
+
+   PASS  equiv        6 of 6 items passed, 47 s
+   PASS  frozen       7 of 7 items passed, 118 s
+   PASS  slack        39 of 39 items passed, 251 s
+   PASS  drc          3 of 3 items passed, 4913 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS velvetleaf_lsc_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup and hold at each mode and corner, in ns, from that run:
+
+.. table:: Sign-off slack, run eco1-a
+
+   =======  ===========  ==========  =========
+   Mode     Corner       Setup       Hold
+   =======  ===========  ==========  =========
+   func     slow         +0.474      +0.102
+   func     typical      +2.024      +0.134
+   func     fast         +2.804      +0.098
+   shift    slow         +27.945     +0.102
+   shift    typical      +28.638     +0.134
+   shift    fast         +29.018     +0.098
+   =======  ===========  ==========  =========
+
+Power on the workload is 44.8 mW (44.7 mW in release 1.0), and the static
+drop 0.16% on the worst rail. The project's scripts on the ECO database:
+``SCAN FLUSH PASS (8 chains, 5368 flops)``, chains 1 to 3 at 672 flops;
+``XCHECK PASS`` on the resynthesized and the final netlist; ``ENABLE SLACK
+PASS`` (slow setup +2.845 ns at the gate and read enables, fast hold
++0.337 ns); ``check_floorplan: PASS``.
+
+6 Not done
+==========
+
+* The whole ``make signoff`` of both levels from a clean checkout, and
+  ``make release`` on both, have not run. Run eco1-a ran the stages in
+  steps on run release-1.0's build.
+* The collision row for a cause raised in the cycle of a frame record's
+  push has no test: no port stimulus reaches it without an underrun.
+* Route.tcl's fallback for a pin without access point (DRT-1231) never ran.
+* The repair session keeps out of timing repair only the nets whose stored
+  guides the global router names as missing a pin (EST-0026).

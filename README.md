@@ -64,6 +64,72 @@ Known limits of the release:
   1.12 and 0.88. The router's checker skips some LEF58_ENCLOSURE rules of
   the LEF. Antenna diodes count as capacitance and not as fanout.
 
+## Release 1.1
+
+Release 1.1 adds the frame cause bits: word 1 [18:16] of the frame record
+shows which of the gross, bucket and status overflow causes were raised
+for that frame (interface specification, section 7.3; release 1.0 drives
+zero there). It is an all-layer functional ECO on release 1.0's final
+database, which `make signoff` still rebuilds unchanged. Release 1.0's RTL,
+bench, model, constraints and flow scripts stay as they are: the RTL, bench
+and model changes are patches in `eco/` that `make -C eco src` applies to a
+copy in `build/eco1/src`, and the ECO's stages are scripts in `eco/`.
+
+The stages, in `eco/Makefile`: the frozen synthesis script on the patched
+RTL; `eco/patch_netlist.py`, which finds the registers whose next state
+changed by comparing the resynthesized netlist with the database on random
+values, drives the changed FIFO data trees anew at their roots, taps
+existing nets that z3 proves equal and copies only gates without an equal,
+adds the three new flops as scan flops on existing chains and clock-tree
+leaves, and sweeps the dead gates; `eco/place.tcl`, which places the new
+cells with every other cell locked; routing of the changed nets with every
+other wire in place, and rounds of extraction, repair and routing, each in
+a session of its own (`eco/route.tcl`, `eco/extract.tcl`,
+`eco/repair.tcl`); the frozen table (`eco/frozen_except.py`); then the
+flow's own finish and views stages on the ECO's database.
+
+Run eco1-a (release 1.1 record, runs/release_1_1.rst) added 14 cells in
+the patch (3 flops, 11 gates) against 532 gates and 3 flops in the changed
+cones of the resynthesized netlist, removed 3, and tapped 13 existing nets.
+Routing changed 38 nets and 14 neighbours with no router violation left.
+One repair round added 27 buffers and resized 13 cells, and its routing
+changed 90 nets and 19 neighbours. In all the sign-off's frozen check
+counts 41 cells added, 3 removed, 13 resized (8 of them moved) and 157 nets
+rerouted. A second build of the same stages was identical byte for byte.
+
+Sign-off of level `velvetleaf_lsc_eco1` (signoff/velvetleaf_lsc_eco1.toml:
+the locked limits, the patched design, the resynthesized netlist, a frozen
+table against release 1.0's final database, and goals on cells added and
+nets rerouted) ended with SIGNOFF PASS in run eco1-a (30 checks passed; not
+applicable: rebuilt, levels, faults, record), DRC with the kit's extra rules
+included. Equivalence proved the ECO database against the resynthesized
+netlist. The project's scripts passed on the ECO database in the same run:
+scan flush through all eight chains (5,368 flops, three chains now 672
+long), the four-state check on the resynthesized and final netlists, enable
+slack at both corners, and the floorplan check. Figures of run eco1-a beside
+release 1.0's:
+
+| Figure | Release 1.0 (run release-1.0) | Release 1.1 (run eco1-a) |
+|---|---|---|
+| Setup, func, slow / typical / fast | +0.452 / +2.032 / +2.808 ns | +0.474 / +2.024 / +2.804 ns |
+| Hold, func, slow / typical / fast | +0.102 / +0.135 / +0.096 ns | +0.102 / +0.134 / +0.098 ns |
+| Setup, shift, slow | +27.946 ns | +27.945 ns |
+| Hold, shift, slow / typical / fast | +0.102 / +0.134 / +0.096 ns | +0.102 / +0.134 / +0.098 ns |
+| Cells without fill | 35,487 | 35,526 |
+| Power on the workload | 44.7 mW | 44.8 mW |
+| Static IR drop, worst rail | 0.16% | 0.16% |
+| Cells added / removed / resized / moved | | 41 / 3 / 13 / 8 (goal: at most 535 added) |
+| Nets rerouted | | 157 (goal: at most 613) |
+
+Not yet done for release 1.1: one `make signoff` from a clean checkout that
+builds and signs off both levels, and `make release` on both. Run eco1-a ran
+the ECO's stages in steps on run release-1.0's build, and run eco1-b
+repeated them from the patched sources with the same result byte for byte.
+Release 1.1 therefore has no release commit yet. Not covered by any test: a
+cause raised in the very cycle in which a frame record enters the FIFO
+(interface specification, section 9), which no port stimulus can produce
+without an underrun (test plan, section 7).
+
 ## Targets and results
 
 The figures below come from run release-1.0 (commit 32de1f7), the
@@ -97,7 +163,9 @@ clean frames, on the RTL and on both netlists (test plan, section 3).
 
 ## Status
 
-The block is signed off: run release-1.0 gave SIGNOFF PASS with `make
+Release 1.1 (section above) gave SIGNOFF PASS at level
+`velvetleaf_lsc_eco1` in run eco1-a, on the commit that added this line,
+and its release run is open. Release 1.0 is signed off: run release-1.0 gave SIGNOFF PASS with `make
 signoff` from a fresh clone, and `signoff run --release` passed on the same
 build. The flow's own final slack equals sign-off's to the picosecond at
 every corner and mode (release-1 record, section 4), and the hand-off
@@ -113,17 +181,14 @@ stand-alone hand-off views and their checks, and the integration notes.
 
 Open and not checked:
 
-* Each ECO round removes every signal wire and routes the block again
-  (about ten minutes a round). Routing only the repaired nets failed twice
-  with 306,191 router violations, because those sessions had extracted the
-  block, which drops the router's patch wires. Without extraction in the
-  routing session (eco-try-3) the router reached 3 violations in four
-  passes and 2.8 minutes; the stage does not work that way yet (release-1
-  record, section 3.2).
-* A second round of ECO repair, on a block that an earlier round routed,
-  stopped with RSZ-0074 in two runs (release-1 record, section 3.3). The
-  release builds met the margins after one round, so the stage's second
-  round has not run to its end.
+* Release 1.0's own ECO stage (flow/eco.tcl, frozen with the release)
+  still removes every signal wire in each round. Release 1.1's ECO stages
+  route only the changed nets, with extraction, repair and routing in
+  sessions of their own, and ran two repair rounds to their end on release
+  1.0's database (release 1.1 record, section 4).
+* Release 1.1 is signed off at its level in run eco1-a, but the whole `make
+  signoff` of both levels from a clean checkout and `make release` on both
+  have not run yet, so release 1.1 has no release commit.
 * After routing, the flow counts two nets at nine loads against Liberty's
   fanout limit of 8, from antenna diodes, and the views' reports show one of
   them. Sign-off counts the diodes as capacitance and not as fanout, and
