@@ -164,8 +164,8 @@ clean frames, on the RTL and on both netlists (test plan, section 3).
 ## Status
 
 Release 1.1 (section above) gave SIGNOFF PASS at level
-`velvetleaf_lsc_eco1` in run eco1-a, on the commit that added this line,
-and its release run is open. Release 1.0 is signed off: run release-1.0 gave SIGNOFF PASS with `make
+`velvetleaf_lsc_eco1` in run eco1-a, with the stages, configuration and
+frozen table of commit 4449dfd, and its release run is open. Release 1.0 is signed off: run release-1.0 gave SIGNOFF PASS with `make
 signoff` from a fresh clone, and `signoff run --release` passed on the same
 build. The flow's own final slack equals sign-off's to the picosecond at
 every corner and mode (release-1 record, section 4), and the hand-off
