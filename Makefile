@@ -9,7 +9,8 @@ SIGNOFF_ECO1 = signoff run signoff/velvetleaf_lsc_eco1.toml
 PLACED   = build/flow/place/velvetleaf_lsc.odb
 
 .PHONY: test model-test bench-check eco1-bench-check flow-place floorplan-check early script-tests scan-flush \
-        enable-slack xcheck place views eco1-src eco1-views signoff release clean
+        enable-slack xcheck place views eco1-src eco1-views signoff signoff-base signoff-eco1 release \
+        release-base release-eco1 clean
 
 # ======================================================================
 # Continuous integration
@@ -61,8 +62,9 @@ xcheck:
 # Every stage to GDS and the hand-off views of release 1.0, then the ECO
 # of release 1.1 on its final database, then the sign-off command on both
 # levels, which writes their figures to runs/signoff.csv, and the
-# project's own checks on both final databases. Each step runs even when
-# an earlier one fails, and the target fails if any did.
+# project's own checks on both final databases. The two levels are judged
+# side by side (THREADS each), each with its output kept together. Each
+# step runs even when an earlier one fails, and the target fails if any did.
 FINAL        = build/flow/finish/velvetleaf_lsc.odb
 VIEWS        = build/flow/views
 ECO1_FINAL   = build/eco1/flow/finish/velvetleaf_lsc.odb
@@ -79,6 +81,9 @@ eco1-views: views
 	$(MAKE) -C eco views THREADS=$(THREADS)
 
 signoff: views eco1-views
+	$(MAKE) -k -j2 --output-sync=target signoff-base signoff-eco1 THREADS=$(THREADS)
+
+signoff-base:
 	@status=0; \
 	$(SIGNOFF) -j $(THREADS) --record || status=1; \
 	python3 scripts/scan_flush.py $(FINAL) --threads 4 --out build/scripts/scan_flush_final || status=1; \
@@ -87,6 +92,10 @@ signoff: views eco1-views
 	python3 scripts/enable_slack.py $(FINAL) --spef-slow $(VIEWS)/velvetleaf_lsc_slow.spef \
 	    --spef-fast $(VIEWS)/velvetleaf_lsc_fast.spef --report build/scripts/enable_slack.rpt || status=1; \
 	$(MAKE) -C flow check-floorplan THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+signoff-eco1:
+	@status=0; \
 	$(SIGNOFF_ECO1) -j $(THREADS) --record || status=1; \
 	python3 scripts/scan_flush.py $(ECO1_FINAL) --threads 4 --out build/scripts/scan_flush_eco1 || status=1; \
 	python3 scripts/xcheck.py --netlist build/eco1/flow/synth/velvetleaf_lsc.v --out build/scripts/xcheck_eco1_synth \
@@ -102,10 +111,13 @@ signoff: views eco1-views
 # The release bars on the same builds: nothing may be open. On a block of
 # over 10,000 cells they leave out the kit's extra DRC rules.
 release: views eco1-views
-	@status=0; \
-	$(SIGNOFF) -j $(THREADS) --release --out build/signoff_release || status=1; \
-	$(SIGNOFF_ECO1) -j $(THREADS) --release --out build/signoff_release_eco1 || status=1; \
-	exit $$status
+	$(MAKE) -k -j2 --output-sync=target release-base release-eco1 THREADS=$(THREADS)
+
+release-base:
+	$(SIGNOFF) -j $(THREADS) --release --out build/signoff_release
+
+release-eco1:
+	$(SIGNOFF_ECO1) -j $(THREADS) --release --out build/signoff_release_eco1
 
 # ======================================================================
 # Flow
