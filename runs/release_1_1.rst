@@ -125,10 +125,26 @@ nets and the neighbours whose wiring the router changed.
 
 From the patched sources to the repaired and routed database took 10
 minutes in run eco1-b. Extract0 found fast hold at +0.051 ns, below the
-0.07 ns that the stage accepts (its report names no path at the fast
-corner, and the path was not looked up). Repair1 added 27 buffers and
-resized 13 cells, and extract1 met the margin, so the stage ended after one
-round.
+0.07 ns that the stage accepts. The stage's hold report lists the slow
+corner only; the fast path was looked up afterwards in an OpenROAD session
+on route0's database with extract0's parasitics (``report_checks
+-path_delay min -corner fast``). The three worst are scan shift paths at the
+new flops, a flop's Q straight to the next flop's scan input:
+
+.. table:: Worst fast-corner hold after route0 (looked up on run eco1-a's database)
+
+   ============================================  ===========================  ==========  ======
+   Startpoint                                    Endpoint (scan input)        Clock skew  Slack
+   ============================================  ===========================  ==========  ======
+   ``frame_causes[0]_reg``                       ``u_report.entry[544]_reg``  +0.168 ns   +0.051
+   ``u_frame_params.g_field[12].value[7]_reg``   ``frame_causes[1]_reg``      +0.122 ns   +0.075
+   ``u_report.entry[1037]_reg``                  ``frame_causes[2]_reg``      +0.122 ns   +0.087
+   ============================================  ===========================  ==========  ======
+
+The new flops hang on clock-tree leaves whose arrival differs from their
+chain neighbours' by 0.12 to 0.17 ns, and a Q-to-scan-input path has no
+logic to absorb it. Repair1 added 27 buffers and resized 13 cells, and
+extract1 met the margin, so the stage ended after one round.
 
 Slack at each step follows, in ns, from the stage's own extraction
 (extract0, extract1) and from the views' reports (final).
