@@ -101,7 +101,7 @@ test or run.
      - The release 1.1 plan rerouted only the changed nets, but release 1.0's partial reroutes read back 306,191 violations, so its timing ECO stage removes the wires of all signal nets.
      - High
      - The ECO routes the changed nets with every other wire in place and never extracts in the routing session. Extraction, repair and routing are three sessions a round.
-     - Run eco-route-1.0 (two rounds on release 1.0's database) and run eco1-a (release 1.1 record, sections 3 and 4): router violations by pass, nets rerouted, and the nets-rerouted goal of the ECO level
+     - Run eco-route-1.0 (two rounds on release 1.0's database) and run eco1-a (release 1.1 record, sections 3 and 4): router violations by pass, nets rerouted, and the nets-rerouted goal of the ECO level, passed again in run release-1.1 (section 6)
    * - ECO-2
      - Copied by register fan-in, the bucket comparison (about 200 gates) would be duplicated beside the old one.
      - Medium
@@ -111,7 +111,7 @@ test or run.
      - The sweep removes the old frame-record select gates, and placement moves resized cells, so a frozen placement check fails on cells that the except list does not name.
      - Medium
      - The ECO stages record every cell that they add, remove or resize, ``eco/frozen_except.py`` writes the except list from those records, and every other cell is locked while cells are placed.
-     - The frozen check of the ECO level in run eco1-a
+     - The frozen check of the ECO level in runs eco1-a and release-1.1
    * - ECO-4
      - Clearing the frame bits on every offer lost a gross cause of the last beat (cleared by the last tile record) and the causes of a dropped frame record.
      - Medium
@@ -121,7 +121,7 @@ test or run.
      - After an underrun every record is unspecified, so no test could show a frame bit for causes 2 to 7.
      - Low
      - Frame bits only for gross, bucket and status overflow, in word 1 [18:16].
-     - Mutants of the ECO level (30 of 30 and 20 of 20 caught in run eco1-ci)
+     - Mutants of the ECO level (30 of 30 and 20 of 20 caught in runs eco1-ci and release-1.1)
 
 3 Open points
 =============

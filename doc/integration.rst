@@ -568,8 +568,10 @@ unchanged. Pins, pin order, outline, supply pins and clock tree are release
 The views of release 1.1 are built by ``make eco1-views`` in
 ``build/eco1/flow/views/``, with the same files, names and checks as
 release 1.0's (section 2). The abstract LEF has release 1.0's pins and
-outline. The figures below come from run eco1-a (release 1.1 record) and
-are set beside release 1.0's.
+outline. The figures below come from run release-1.1 (release 1.1 record,
+section 6: ``make signoff`` from a clean checkout of the release commit),
+which gave the same figures as the earlier run eco1-a, and are set beside
+release 1.0's.
 
 .. table:: Release 1.1 against release 1.0
 
@@ -584,7 +586,7 @@ are set beside release 1.0's.
    Power on the workload            44.7 mW                 44.8 mW
    Static IR drop, worst rail       0.16%                   0.16%
    Sign-off                         SIGNOFF PASS            SIGNOFF PASS
-                                    (release-1.0)           (eco1-a)
+                                    (release-1.0)           (release-1.1)
    ===============================  ======================  ======================
 
 The three new flops lengthen scan chains 1, 2 and 3 to 672 flops each

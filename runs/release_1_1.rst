@@ -33,6 +33,10 @@ final database. The runs below made and checked it. Each ran at
                    and the project's scripts on the ECO database
    eco1-b          ``make -C eco rounds BUILD=build/eco1b``, the same stages
                    again from the patched sources in a second folder
+   release-1.1     ``make signoff THREADS=7`` and then ``make release`` in a
+                   fresh clone of commit 2e097cc with an empty build folder:
+                   both levels from synthesis, both sign-off runs and the
+                   project's scripts on both final databases (section 6)
    ==============  ============================================================
 
 Run eco1-a's stages ran on the commits of this record's landing; the scripts
@@ -239,12 +243,106 @@ drop 0.16% on the worst rail. The project's scripts on the ECO database:
 PASS`` (slow setup +2.845 ns at the gate and read enables, fast hold
 +0.337 ns); ``check_floorplan: PASS``.
 
-6 Not done
+6 Release run
+=============
+
+Run release-1.1 is the release run of release 1.1: ``make signoff
+THREADS=7`` in a fresh clone of commit 2e097cc, with an empty build folder
+and the locked limits beside the clone, so that the lock check ran. Release
+1.1's release commit is 2e097cc. The run's times, from the build's files:
+
+.. table:: Run release-1.1
+
+   ==========================================  ==========  ==========
+   Step                                        Ended       Minutes
+   ==========================================  ==========  ==========
+   ``make signoff`` started                    14:23       -
+   Release 1.0, synthesis to hand-off views    14:53       30
+   Release 1.1, patched sources to views       15:08       15
+   Both sign-off runs side by side, scripts    16:48       100
+   ==========================================  ==========  ==========
+
+``make signoff`` ended with exit 0. Both levels, from its log::
+
+   PASS  drc          3 of 3 items passed, 5360 s
+   SIGNOFF PASS velvetleaf_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SCAN FLUSH PASS (8 chains, 5365 flops, 60 s)
+   XCHECK PASS (gates, 4 s)
+   XCHECK PASS (gates, 5 s)
+   ENABLE SLACK PASS (slow, fast, 42 s)
+   check_floorplan: PASS
+
+   PASS  frozen       7 of 7 items passed, 137 s
+   PASS  drc          3 of 3 items passed, 5916 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS velvetleaf_lsc_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SCAN FLUSH PASS (8 chains, 5368 flops, 45 s)
+   XCHECK PASS (gates, 4 s)
+   XCHECK PASS (gates, 6 s)
+   ENABLE SLACK PASS (slow, fast, 39 s)
+   check_floorplan: PASS
+
+The record check is not applicable in a run with ``--record``, which writes
+the figures; runs/signoff.csv came out unchanged, so both levels' figures
+equal those of runs release-1.0 and eco1-a. Sign-off slack in ns, run
+release-1.1:
+
+.. table:: Sign-off slack of both levels, run release-1.1
+
+   =======  ===========  ================  ================
+   Mode     Corner       Release 1.0       Release 1.1
+                         setup / hold      setup / hold
+   =======  ===========  ================  ================
+   func     slow         +0.452 / +0.102   +0.474 / +0.102
+   func     typical      +2.032 / +0.135   +2.024 / +0.134
+   func     fast         +2.808 / +0.096   +2.804 / +0.098
+   shift    slow         +27.946 / +0.102  +27.945 / +0.102
+   shift    typical      +28.638 / +0.134  +28.638 / +0.134
+   shift    fast         +29.018 / +0.096  +29.018 / +0.098
+   =======  ===========  ================  ================
+
+The ECO level's frozen figures: 41 cells added, 3 removed, 13 resized, 8
+moved, 157 nets rerouted, as in run eco1-a. Bench 15 of 15, lines 551 of
+551, branches 198 of 199, mutants 30 of 30 and 20 of 20.
+
+``scripts/compare_builds.py`` on the build folders:
+
+* Release 1.0 of run release-1.1 against run release-1.0: identical at
+  every stage from synthesis through GDS and every hand-off view (finish
+  DEF c37c0eea23bbfaa8 and GDS 61e65fef6a6cd0c8, the digests of run
+  release-1.0). ``COMPARE IDENTICAL``.
+* Release 1.1 of run release-1.1 against run eco1-a: identical at
+  synthesis, the ECO database, finish, GDS and every hand-off view
+  (``COMPARE IDENTICAL``; the base stages that the ECO build links to were
+  compared in the line above). The patch, placement, route0, repair1,
+  route1 and ECO databases are equal byte for byte (``cmp``), and the
+  frozen table written by the run equals the committed one.
+
+``make release`` on the same build, both levels side by side (exit 0, 12
+minutes)::
+
+   PASS  drc          3 of 3 items passed, 684 s
+   SIGNOFF PASS velvetleaf_lsc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 722 s
+   SIGNOFF PASS velvetleaf_lsc_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+On a block of over 10,000 cells ``--release`` leaves out the kit's extra
+DRC rules, which the plain runs above included and passed. The record check
+ran here and passed on both levels against runs/signoff.csv.
+
+7 Not done
 ==========
 
-* The whole ``make signoff`` of both levels from a clean checkout, and
-  ``make release`` on both, have not run. Run eco1-a ran the stages in
-  steps on run release-1.0's build.
+* Extra mutant draws on the ECO level, beyond sign-off's own draw, left
+  mutants that no test catches, all in release 1.0's logic: with the draw's
+  seed 2, 28 of 30 caught (survivors: ``g_slot[3].u_sram.write_q`` stuck
+  at 1 in ``lsc_sram_2p``; bit 8 of ``u_tile_accum.g_set[13].value``
+  inverted); with seed 3, 15 of 20 control mutants caught (survivors: bits
+  5, 6 and 8 of the raw line count in ``lsc_linebuf_wr`` stuck at 0 in three
+  places; ``u_linebuf_rd.active`` never reset; the column select of tile
+  set 22 in ``lsc_tile_accum`` stuck at 1). Sign-off's draw catches 30 of 30
+  and 20 of 20 in runs eco1-ci and release-1.1. Each survivor needs a better
+  test in the release 1.1 bench patch; none has one yet.
 * The collision row for a cause raised in the cycle of a frame record's
   push has no test: no port stimulus reaches it without an underrun.
 * Route.tcl's fallback for a pin without access point (DRT-1231) never ran.

@@ -109,7 +109,7 @@ long), the four-state check on the resynthesized and final netlists, enable
 slack at both corners, and the floorplan check. Figures of run eco1-a beside
 release 1.0's:
 
-| Figure | Release 1.0 (run release-1.0) | Release 1.1 (run eco1-a) |
+| Figure | Release 1.0 (runs release-1.0, release-1.1) | Release 1.1 (runs eco1-a, release-1.1) |
 |---|---|---|
 | Setup, func, slow / typical / fast | +0.452 / +2.032 / +2.808 ns | +0.474 / +2.024 / +2.804 ns |
 | Hold, func, slow / typical / fast | +0.102 / +0.135 / +0.096 ns | +0.102 / +0.134 / +0.098 ns |
@@ -121,19 +121,35 @@ release 1.0's:
 | Cells added / removed / resized / moved | | 41 / 3 / 13 / 8 (goal: at most 535 added) |
 | Nets rerouted | | 157 (goal: at most 613) |
 
-Not yet done for release 1.1: one `make signoff` from a clean checkout that
-builds and signs off both levels, and `make release` on both. Run eco1-a ran
-the ECO's stages in steps on run release-1.0's build, and run eco1-b
-repeated them from the patched sources with the same result byte for byte.
-Release 1.1 therefore has no release commit yet. Not covered by any test: a
-cause raised in the very cycle in which a frame record enters the FIFO
-(interface specification, section 9), which no port stimulus can produce
-without an underrun (test plan, section 7).
+Release 1.1 is commit 2e097cc. Run release-1.1 built it with `make signoff
+THREADS=7` in a fresh clone with an empty build folder, both levels from
+synthesis, in 145 minutes (release 1.0 to its views 30, the ECO to its views
+15, the two sign-off runs side by side and the scripts 100). Both levels
+ended with SIGNOFF PASS (`velvetleaf_lsc`: 29 checks passed;
+`velvetleaf_lsc_eco1`: 30 passed), DRC with the kit's extra rules, and the
+project's scripts passed on both final databases. The figures equal those of
+runs release-1.0 and eco1-a, and runs/signoff.csv came out unchanged.
+Release 1.0 came out identical to run release-1.0 at every stage through GDS
+and every view, with its record's digests (finish DEF c37c0eea23bbfaa8, GDS
+61e65fef6a6cd0c8); release 1.1 came out identical to run eco1-a at every
+stage from the patch to GDS and the views. `make release` on the same build
+ended with SIGNOFF PASS for both levels too (30 and 31 checks passed, the
+record check among them; DRC without the kit's extra rules, as `--release`
+does on a block of over 10,000 cells), in 12 minutes. The release 1.1 record
+(runs/release_1_1.rst, section 6) has the run.
+
+Not covered by any test: a cause raised in the very cycle in which a frame
+record enters the FIFO (interface specification, section 9), which no port
+stimulus can produce without an underrun (test plan, section 7). Extra
+mutant draws beyond sign-off's own (seeds 2 and 3) leave seven mutants in
+release 1.0's logic that no test catches (release 1.1 record, section 7).
 
 ## Targets and results
 
 The figures below come from run release-1.0 (commit 32de1f7), the
-whole `signoff` run in it unless the last column names another run.
+whole `signoff` run in it unless the last column names another run. Run
+release-1.1 (commit 2e097cc) rebuilt release 1.0 identical through GDS and
+gave the same sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -163,13 +179,15 @@ clean frames, on the RTL and on both netlists (test plan, section 3).
 
 ## Status
 
-Release 1.1 (section above) gave SIGNOFF PASS at level
-`velvetleaf_lsc_eco1` in run eco1-a, with the stages, configuration and
-frozen table of commit 4449dfd, and its release run is open. Release 1.0 is signed off: run release-1.0 gave SIGNOFF PASS with `make
-signoff` from a fresh clone, and `signoff run --release` passed on the same
-build. The flow's own final slack equals sign-off's to the picosecond at
-every corner and mode (release-1 record, section 4), and the hand-off
-constraints read alone give the same slack within 4 ps.
+Release 1.1 is signed off: run release-1.1 (commit 2e097cc) gave SIGNOFF
+PASS for `velvetleaf_lsc` and `velvetleaf_lsc_eco1` with `make signoff` from
+a fresh clone, the project's scripts passed on both final databases, and
+`make release` (`signoff run --release`, nothing open) passed on both levels
+on the same build. Release 1.0 is signed off: run release-1.0 gave SIGNOFF
+PASS with `make signoff` from a fresh clone, and `signoff run --release`
+passed on the same build. The flow's own final slack equals sign-off's to
+the picosecond at every corner and mode (release-1 record, section 4), and
+the hand-off constraints read alone give the same slack within 4 ps.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
 table (doc/design_review.rst), the reference model and its tests, the RTL
@@ -186,9 +204,14 @@ Open and not checked:
   route only the changed nets, with extraction, repair and routing in
   sessions of their own, and ran two repair rounds to their end on release
   1.0's database (release 1.1 record, section 4).
-* Release 1.1 is signed off at its level in run eco1-a, but the whole `make
-  signoff` of both levels from a clean checkout and `make release` on both
-  have not run yet, so release 1.1 has no release commit.
+* Seven mutants from extra draws (seeds 2 and 3) of the ECO level survive
+  the bench, all in release 1.0's logic: SRAM slot 3's write enable stuck
+  at 1, one tile count bit of set 13 inverted, raw line count bits 5, 6 and
+  8 stuck at 0, the read side's `active` flag without reset, and tile set
+  22's column select stuck at 1 (release 1.1 record, section 7). Each needs
+  a better test; sign-off's own draw catches 30 of 30 and 20 of 20.
+* No test reaches the collision row of a cause raised in the cycle of a
+  frame record's push (test plan, section 7).
 * After routing, the flow counts two nets at nine loads against Liberty's
   fanout limit of 8, from antenna diodes, and the views' reports show one of
   them. Sign-off counts the diodes as capacitance and not as fanout, and
