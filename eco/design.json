@@ -53,7 +53,7 @@
       "+test=errors,frame_bits",
       "+test=lead",
       "+test=hblank",
-      "+test=borders",
+      "+test=borders,geometry",
       "+test=reset,test_mode",
       "+test=backpressure,fifo_collision,frame_drops",
       "+test=workload",

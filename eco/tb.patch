@@ -177,7 +177,52 @@
        default: sts_tready <= 0;
      endcase
    end
-@@ -1335,7 +1338,7 @@
+@@ -1078,6 +1081,44 @@
+   endtask
+ 
+   // ====================================================================
++  // geometry: the widest tile row that every TILES_PER_ROW accepts, and
++  // a frame taller than 256 lines
++  // ====================================================================
++
++  task automatic test_geometry();
++    int index;
++    int tiles_before;
++    new_phase("geometry");
++    tiles_before = scoreboard.nonzero_tiles;
++
++    // 20 tile columns of 8 pixels and tile rows of 3 lines, so that each
++    // tile set is loaded an odd number of times in a tile row: differences
++    // in columns 13, 14 and 19, two of them in one tile over two lines
++    index = frames(border_regs(160, 12, 8, 3, 1), PATTERN_SKY);
++    border_error(index, 105, 0, 0);
++    border_error(index, 106, 1, 1);
++    border_error(index, 115, 3, 2);
++    border_error(index, 153, 4, 0);
++    border_error(index, 158, 5, 2);
++    border_error(index, 104, 7, 1);
++
++    // 300 lines of 32 pixels in 150 tile rows: the raw line count passes
++    // 32, 64, 128 and 256
++    index = frames(border_regs(32, 300, 8, 2, 2), PATTERN_RANDOM);
++    border_error(index, 3, 40, 0);
++    border_error(index, 20, 100, 1);
++    border_error(index, 31, 257, 2);
++    border_error(index, 0, 299, 0);
++    border_error(index, 9, 299, 1);
++    void'(frames(border_regs(32, 300, 8, 2, 1), PATTERN_SKY));
++
++    end_phase("geometry");
++    expect_clean("geometry");
++    if (scoreboard.nonzero_tiles - tiles_before != 9)
++      fail($sformatf("geometry: %0d tiles with counts, 9 expected", scoreboard.nonzero_tiles - tiles_before));
++  endtask
++
++  // ====================================================================
+   // reset: in mid-traffic, between the raw and the main frame start
+   // ====================================================================
+ 
+@@ -1335,7 +1376,7 @@
      int count;
      regs_t unused;
  
@@ -186,7 +231,7 @@
      if (!readable({directory, "/raw.hex"}) || !readable({directory, "/main.hex"}) ||
          !readable({directory, "/status.hex"}) || !readable({directory, "/causes.hex"})) begin
        fail("model: vector files missing");
-@@ -1496,6 +1499,7 @@
+@@ -1496,6 +1537,7 @@
          if (index < 0 || index >= scoreboard.expected.size())
            fail("status FIFO model: record not waiting in the scoreboard");
          else if (edit_drop.pop_front()) begin
@@ -194,7 +239,7 @@
            scoreboard.expected.delete(index);
            scoreboard.pending = scoreboard.expected.size();
            records_removed++;
-@@ -1701,6 +1705,190 @@
+@@ -1701,6 +1743,190 @@
    endtask
  
    // ====================================================================
@@ -385,7 +430,12 @@
    // Test selection
    // ====================================================================
  
-@@ -1739,6 +1927,8 @@
+@@ -1735,10 +1961,13 @@
+         "lead":           test_lead();
+         "hblank":         test_hblank();
+         "borders":        test_borders();
++        "geometry":       test_geometry();
+         "reset":          test_reset();
          "backpressure":   test_backpressure();
          "fifo_collision": test_fifo_collision();
          "test_mode":      test_test_mode();

@@ -334,17 +334,42 @@ ran here and passed on both levels against runs/signoff.csv.
 ==========
 
 * Extra mutant draws on the ECO level, beyond sign-off's own draw, left
-  mutants that no test catches, all in release 1.0's logic: with the draw's
-  seed 2, 28 of 30 caught (survivors: ``g_slot[3].u_sram.write_q`` stuck
-  at 1 in ``lsc_sram_2p``; bit 8 of ``u_tile_accum.g_set[13].value``
-  inverted); with seed 3, 15 of 20 control mutants caught (survivors: bits
-  5, 6 and 8 of the raw line count in ``lsc_linebuf_wr`` stuck at 0 in three
-  places; ``u_linebuf_rd.active`` never reset; the column select of tile
-  set 22 in ``lsc_tile_accum`` stuck at 1). Sign-off's draw catches 30 of 30
-  and 20 of 20 in runs eco1-ci and release-1.1. Each survivor needs a better
-  test in the release 1.1 bench patch; none has one yet.
+  seven mutants that the bench of the release commit does not catch, all in
+  release 1.0's logic (test plan, section 7). The test geometry, added after
+  the release (section 8), catches four; three remain: SRAM slot 3's
+  ``write_q`` stuck at 1, ``u_linebuf_rd.active`` never reset, and the
+  column select of tile set 22 stuck at 1. No run sends more than 20 tile
+  columns, so tile sets 20 to 23 at ``TILES_PER_ROW`` = 24 are not covered.
 * The collision row for a cause raised in the cycle of a frame record's
   push has no test: no port stimulus reaches it without an underrun.
 * Route.tcl's fallback for a pin without access point (DRT-1231) never ran.
 * The repair session keeps out of timing repair only the nets whose stored
   guides the global router names as missing a pin (EST-0026).
+
+8 After the release: test geometry
+==================================
+
+After the release commit the bench patch gained the test geometry (test
+plan, section 7), run after borders as ``+test=borders,geometry``. It
+changes the ECO level's bench only. Run geometry-a, in a clone of commit
+17148ec with the bench patch and run list of the commit that adds the test,
+the ECO level's gate netlists taken from run release-1.1's build:
+
+.. table:: Run geometry-a
+
+   ===========================================  ===========================================
+   ``signoff run`` on the ECO level             Result
+   ===========================================  ===========================================
+   ``--only design,bench,coverage,mutants``     bench 15 of 15, lines 551 of 551, branches
+                                                198 of 199, mutants 30 of 30 and 20 of 20
+   ``--only gatesim``                           24 of 24
+   ``--only mutants --seed 2``                  29 of 30 (before the test: 28), 20 of 20
+   ``--only mutants --seed 3``                  30 of 30, control 18 of 20 (before: 15)
+   ``--only bench``, one difference taken out   BENCH FAIL in the run borders,geometry:
+   of the test                                  "geometry: 8 tiles with counts, 9 expected"
+   ===========================================  ===========================================
+
+A first form of the test, with tile rows of two lines, left the set 13
+mutant alive (seed 2, 28 of 30); rows of three lines catch it. No whole
+``make signoff`` ran with the test.
+

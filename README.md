@@ -140,9 +140,17 @@ does on a block of over 10,000 cells), in 12 minutes. The release 1.1 record
 
 Not covered by any test: a cause raised in the very cycle in which a frame
 record enters the FIFO (interface specification, section 9), which no port
-stimulus can produce without an underrun (test plan, section 7). Extra
-mutant draws beyond sign-off's own (seeds 2 and 3) leave seven mutants in
-release 1.0's logic that no test catches (release 1.1 record, section 7).
+stimulus can produce without an underrun (test plan, section 7).
+
+After the release commit, the release 1.1 bench patch gained the test
+geometry (test plan, section 7), which answers four of seven mutants that
+extra draws (seeds 2 and 3) had left in release 1.0's logic. It changes the
+ECO level's bench only, not its RTL, netlists or layout. In run geometry-a
+the ECO level passed `signoff run --only design,bench,coverage,mutants` and
+`--only gatesim` with it (gate runs on run release-1.1's netlists), and the
+extra draws then caught 29 of 30 (seed 2) and 18 of 20 control mutants (seed
+3). No whole `make signoff` has run with it; release 1.1's sign-off stands
+for commit 2e097cc and its bench.
 
 ## Targets and results
 
@@ -204,12 +212,13 @@ Open and not checked:
   route only the changed nets, with extraction, repair and routing in
   sessions of their own, and ran two repair rounds to their end on release
   1.0's database (release 1.1 record, section 4).
-* Seven mutants from extra draws (seeds 2 and 3) of the ECO level survive
-  the bench, all in release 1.0's logic: SRAM slot 3's write enable stuck
-  at 1, one tile count bit of set 13 inverted, raw line count bits 5, 6 and
-  8 stuck at 0, the read side's `active` flag without reset, and tile set
-  22's column select stuck at 1 (release 1.1 record, section 7). Each needs
-  a better test; sign-off's own draw catches 30 of 30 and 20 of 20.
+* Three mutants from extra draws (seeds 2 and 3) of the ECO level survive
+  the bench, all in release 1.0's logic: SRAM slot 3's write register
+  stuck at 1 (no port-level difference found), the read side's `active`
+  flag without reset, and tile set 22's column select stuck at 1. At
+  `TILES_PER_ROW` = 24 no run sends more than 20 tile columns, so tile sets
+  20 to 23 are not covered (test plan, section 7). Sign-off's own draw
+  catches 30 of 30 and 20 of 20.
 * No test reaches the collision row of a cause raised in the cycle of a
   frame record's push (test plan, section 7).
 * After routing, the flow counts two nets at nine loads against Liberty's
