@@ -349,10 +349,10 @@ ran here and passed on both levels against runs/signoff.csv.
 8 After the release: test geometry
 ==================================
 
-After the release commit the bench patch gained the test geometry (test
-plan, section 7), run after borders as ``+test=borders,geometry``. It
+After the release commit, commit 9238921 gave the bench patch the test
+geometry (test plan, section 7), run after borders as ``+test=borders,geometry``. It
 changes the ECO level's bench only. Run geometry-a, in a clone of commit
-17148ec with the bench patch and run list of the commit that adds the test,
+17148ec with the bench patch and run list of commit 9238921,
 the ECO level's gate netlists taken from run release-1.1's build:
 
 .. table:: Run geometry-a

@@ -142,8 +142,8 @@ Not covered by any test: a cause raised in the very cycle in which a frame
 record enters the FIFO (interface specification, section 9), which no port
 stimulus can produce without an underrun (test plan, section 7).
 
-After the release commit, the release 1.1 bench patch gained the test
-geometry (test plan, section 7), which answers four of seven mutants that
+After the release commit, commit 9238921 gave the release 1.1 bench patch
+the test geometry (test plan, section 7), which catches four of seven mutants that
 extra draws (seeds 2 and 3) had left in release 1.0's logic. It changes the
 ECO level's bench only, not its RTL, netlists or layout. In run geometry-a
 the ECO level passed `signoff run --only design,bench,coverage,mutants` and
