@@ -9,17 +9,18 @@ SIGNOFF_ECO1 = signoff run signoff/velvetleaf_lsc_eco1.toml
 PLACED   = build/flow/place/velvetleaf_lsc.odb
 
 .PHONY: test model-test bench-check eco1-bench-check flow-place floorplan-check early script-tests scan-flush \
-        enable-slack xcheck place views eco1-src eco1-views signoff signoff-base signoff-eco1 release \
-        release-base release-eco1 clean
+        enable-slack xcheck place views eco1-src eco1-tag-fault eco1-views signoff signoff-base signoff-eco1 \
+        release release-base release-eco1 clean
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-test: model-test bench-check eco1-bench-check flow-place floorplan-check early script-tests
+test: model-test bench-check eco1-bench-check eco1-tag-fault flow-place floorplan-check early script-tests
 
+# The tag fault tests need release 1.1's RTL and run from their own target
 model-test:
-	python3 -m pytest -q -m "not slow" tests
+	python3 -m pytest -q -m "not slow" --ignore=tests/fault tests
 
 bench-check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -27,6 +28,10 @@ bench-check:
 # Release 1.1's patched RTL and bench, in a copy under build/eco1/src
 eco1-bench-check: eco1-src
 	$(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco1
+
+# Tag bits flipped in the line-buffer SRAM model, on release 1.1's RTL
+eco1-tag-fault: eco1-src
+	python3 -m pytest -q tests/fault
 
 flow-place:
 	$(MAKE) -C flow place THREADS=$(THREADS)

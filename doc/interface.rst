@@ -419,6 +419,11 @@ overflow causes were raised for that frame (section 7.3).
    8    Status overflow      A record is dropped because the FIFO is full
    ===  ===================  ======================================================================
 
+A line-buffer word whose frame parity or line number has changed since it was
+written raises the tag cause at its first read, and ``fault`` rises 4 cycles
+after the cycle of that read when main transfers take place in that cycle and
+the next, or later when they do not.
+
 After one of the causes 2 to 7 has been raised, the status records that
 follow are not specified, but ``fault`` stays high and the cause bits are
 kept. After a gross, bucket or status overflow fault, checking and reporting

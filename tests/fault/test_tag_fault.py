@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------------
+# test_tag_fault.py
+# Tag faults injected into release 1.1's line buffers
+# ----------------------------------------------------------------------
+
+import json
+import os
+import re
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+BENCH = Path(__file__).resolve().parent / "tag_fault_tb.sv"
+BUILD = ROOT / "build" / "tests" / "tag_fault"
+APPLIED = ROOT / "build" / "eco1" / "src" / "applied"
+THREADS = 4
+
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+KIT_MODELS = [KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
+              KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
+              KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
+              KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+# Cycles from the line-buffer read of a corrupted word to fault, with a
+# main transfer in the cycle of the read and the next (interface
+# specification, section 8)
+TAG_FAULT_CYCLES = 4
+
+# Line-number bit 2 or 0, or the frame parity, of word 16 of a line of
+# the second frame. A latency line is flipped while two lines still lie
+# between it and the window, a window line once the window reads it. A
+# main-tap stall that starts in the cycle of the read or the next delays
+# fault by its length, and one that starts later does not.
+CASES = {
+    "line_latency":   ({"bit": 26, "place": "latency", "line": 8},  TAG_FAULT_CYCLES),
+    "line_window":    ({"bit": 24, "place": "window",  "line": 10}, TAG_FAULT_CYCLES),
+    "parity_latency": ({"bit": 31, "place": "latency", "line": 9},  TAG_FAULT_CYCLES),
+    "parity_window":  ({"bit": 31, "place": "window",  "line": 11}, TAG_FAULT_CYCLES),
+    "stall_at_read":  ({"bit": 24, "place": "window",  "line": 10, "stall": 5, "stall_at": 0},
+                       TAG_FAULT_CYCLES + 5),
+    "stall_after":    ({"bit": 24, "place": "window",  "line": 10, "stall": 3, "stall_at": 1},
+                       TAG_FAULT_CYCLES + 3),
+    "stall_late":     ({"bit": 24, "place": "window",  "line": 10, "stall": 3, "stall_at": 2},
+                       TAG_FAULT_CYCLES),
+}
+
+# Tag compare of every window row, and the same with the compare tied off
+TAG_COMPARE = "(word[31:24] != expected)"
+TAG_COMPARE_BROKEN = "1'b0"
+
+RESULT = re.compile(r"tag_fault: written (\d+) flipped (\d+) shadow line (\d+) read (-?\d+) reads (\d+) "
+                    r"tag (-?\d+) fault (-?\d+)")
+
+
+# ======================================================================
+# Build and run
+# ======================================================================
+
+def sources():
+    # A missing tool or input fails the test
+    assert shutil.which("verilator") is not None, "verilator not found"
+    assert APPLIED.is_file(), f"{APPLIED.relative_to(ROOT)} missing: run make eco1-src first"
+    files = [ROOT / name for name in json.loads((ROOT / "eco" / "design.json").read_text())["files"]]
+    missing = [str(path) for path in KIT_MODELS + files + [BENCH] if not path.is_file()]
+    assert not missing, f"missing: {' '.join(missing)}"
+    return files
+
+
+def build(files, out):
+    out.mkdir(parents=True, exist_ok=True)
+    binary = out / "obj" / "tag_fault_tb"
+    binary.unlink(missing_ok=True)
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(THREADS), "--build-jobs", str(THREADS),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--top-module", "tag_fault_tb",
+               "--Mdir", str(out / "obj"), "-o", "tag_fault_tb", *map(str, KIT_MODELS), *map(str, files), str(BENCH)]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    (out / "verilator.log").write_text(result.stdout + result.stderr)
+    assert result.returncode == 0 and binary.is_file(), f"verilator failed, see {out / 'verilator.log'}"
+    return binary
+
+
+def simulate(binary, name, bit=-1, place="latency", line=8, stall=0, stall_at=0):
+    arguments = [f"+bit={bit}", f"+place={place}", f"+line={line}", f"+stall={stall}", f"+stall_at={stall_at}"]
+    result = subprocess.run([str(binary), *arguments], capture_output=True, text=True, timeout=60)
+    output = result.stdout + result.stderr
+    (binary.parent.parent / f"{name}.log").write_text(output)
+    print(output)
+    assert result.returncode == 0, f"simulation of {name} exited with {result.returncode}"
+    return output
+
+
+@pytest.fixture(scope="module")
+def bench():
+    return build(sources(), BUILD)
+
+
+@pytest.fixture(scope="module")
+def broken_bench():
+    files = sources()
+    copy = BUILD / "broken_compare" / "rtl"
+    shutil.rmtree(copy, ignore_errors=True)
+    copy.mkdir(parents=True)
+    for path in files:
+        shutil.copy(path, copy / path.name)
+    window = copy / "lsc_window.sv"
+    text = window.read_text()
+    assert text.count(TAG_COMPARE) == 1, f"tag compare not found in {window}"
+    window.write_text(text.replace(TAG_COMPARE, TAG_COMPARE_BROKEN))
+    return build([copy / path.name for path in files], BUILD / "broken_compare")
+
+
+# ======================================================================
+# Clean run
+# ======================================================================
+
+def test_clean_frames_raise_nothing(bench):
+    output = simulate(bench, "clean")
+    assert "TAG FAULT PASS" in output
+    assert "tag_fault: causes 000" in output
+    assert output.count("tag_fault: frame record ") == 2
+
+
+# ======================================================================
+# Flipped tag bits
+# ======================================================================
+
+@pytest.mark.parametrize("name", CASES)
+def test_flipped_tag_raises_fault(bench, name):
+    case, count = CASES[name]
+    output = simulate(bench, name, **case)
+    assert "TAG FAULT PASS" in output
+    assert "tag_fault: causes 010" in output
+
+    found = RESULT.search(output)
+    assert found, "no result line"
+    written, flipped, shadow_line, read, reads, tag, fault = map(int, found.groups())
+    assert written < flipped < read
+    assert reads == 3
+    assert fault - read == count
+    if case["place"] == "window":
+        assert shadow_line == case["line"] - 1
+    else:
+        assert shadow_line <= case["line"] - 2
+
+
+# ======================================================================
+# Tag compare tied off
+# ======================================================================
+
+@pytest.mark.parametrize("name", ["line_window", "parity_latency"])
+def test_broken_compare_is_caught(broken_bench, name):
+    output = simulate(broken_bench, name, **CASES[name][0])
+    assert "TAG FAULT PASS" not in output
+    assert "fault never rose" in output
+    assert "tag_fault: causes 000" in output
