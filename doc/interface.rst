@@ -349,11 +349,12 @@ reads release 1.1's records unchanged.
 7.2 Status FIFO and back-pressure
 ---------------------------------
 
-Records wait in a FIFO of 2\ *T* + 2 words (62 words at *T* = 30), which
-holds every record of one tile row and the frame record. A record is offered
-to the FIFO when it is made, and is dropped whole if fewer than two words are
-free. A dropped record sets the lost flag, which the next record that enters
-the FIFO carries and then clears, and raises the status overflow fault.
+Records wait in a FIFO of 2\ *T* + 2 words (50 words at *T* = 24, the value
+the block is built with), which holds every record of one tile row and the
+frame record. A record is offered to the FIFO when it is made, and is dropped
+whole if fewer than two words are free. A dropped record sets the lost flag,
+which the next record that enters the FIFO carries and then clears, and raises
+the status overflow fault.
 
 No record is lost while ``sts_tready`` is low for any stretch that holds the
 records of at most one tile row, provided that the FIFO has emptied before

@@ -44,12 +44,15 @@
     "data": [
       "eco/vectors"
     ],
+    "defines": [
+      "TILES_PER_ROW=24"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=clean",
+      "+test=clean,columns",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=config",
+      "+test=config,rows",
       "+test=errors,frame_bits",
       "+test=lead",
       "+test=hblank",

@@ -1,15 +1,40 @@
+--- a/tb/lsc_tb_pkg.sv
++++ b/tb/lsc_tb_pkg.sv
+@@ -27,12 +27,19 @@
+   localparam int LEAD_CYCLES  = 11;
+   localparam int GAP_CYCLES   = 12;
+ 
+-  // Geometry accepted at every TILES_PER_ROW
++  // The netlists do not carry the block's TILES_PER_ROW, so the bench
++  // takes it from a define. Without one the run stops at its start.
++`ifdef TILES_PER_ROW
++  localparam int MAX_COLUMNS  = `TILES_PER_ROW;
++`else
++  localparam int MAX_COLUMNS  = 0;
++`endif
++
++  // Register ranges
+   localparam int MIN_WIDTH    = 32;
+   localparam int MAX_WIDTH    = 1920;
+   localparam int MIN_HEIGHT   = 8;
+   localparam int MAX_HEIGHT   = 2047;
+-  localparam int MAX_COLUMNS  = 20;
+   localparam int MAX_ROWS     = 256;
+ 
+   function automatic int register_bits(int index);
 --- a/tb/lsc_tb_scoreboard.sv
 +++ b/tb/lsc_tb_scoreboard.sv
-@@ -53,6 +53,8 @@
+@@ -53,6 +53,9 @@
    int          fifo_records;
    bit          model_check;
    logic [32:0] model_words[$];
 +  logic [63:0] frame_records[$];
++  logic [63:0] tile_records[$];
 +  int          gross_after_tile_end;
  
    // ====================================================================
    // Model state
-@@ -81,6 +83,7 @@
+@@ -81,6 +84,7 @@
    int          expected_base;
    bit          half;
    logic [31:0] first_word;
@@ -17,7 +42,7 @@
  
    // Status overflow window
    bit          overflow_window;
-@@ -117,6 +120,7 @@
+@@ -117,6 +121,7 @@
    int          tile_max [TILES];
    int          bucket;
    int          frame_number;
@@ -25,7 +50,7 @@
  
    initial begin
      errors = 0;
-@@ -126,6 +130,7 @@
+@@ -126,6 +131,7 @@
      nonzero_tiles = 0;
      beats_checked = 0;
      records_checked = 0;
@@ -33,16 +58,17 @@
      model_check = 0;
      judged = 0;
      quiet = 0;
-@@ -154,6 +159,8 @@
+@@ -154,6 +160,9 @@
      pending = 0;
      half = 0;
      first_word = '0;
 +    frame_bits = '0;
 +    frame_records.delete();
++    tile_records.delete();
      causes = '0;
      unspecified = 0;
      lost_seen = 0;
-@@ -193,6 +200,7 @@
+@@ -193,6 +202,7 @@
      clear_tiles();
      bucket = 0;
      frame_number = 0;
@@ -50,7 +76,7 @@
    endfunction
  
    function automatic void clear_tiles();
-@@ -211,7 +219,10 @@
+@@ -211,7 +221,10 @@
      if (!causes[cause])
        $display("note: cycle %0d: cause %0d expected: %s", t, cause, why);
      causes[cause] = 1;
@@ -61,7 +87,7 @@
        if (gross_cycle < 0 && !fault_high && allowed_from == NEVER)
          gross_cycle = t;
        if (t + 3 < allowed_from)
-@@ -320,8 +331,8 @@
+@@ -320,8 +333,8 @@
                         record[60:53], record[52:47], record[61], record[41:32],
                         record[9:0], record[19:10], record[29:20]);
      if (record[63:62] == 2'b10)
@@ -72,24 +98,32 @@
      return $sformatf("bad record %016h", record);
    endfunction
  
-@@ -365,6 +376,8 @@
+@@ -365,6 +378,10 @@
      if (out_last !== 1'b1)
        error("sts_tlast low on the second word of a record");
      record = {first_word, out_data};
 +    if (record[63:62] == 2'b10)
 +      frame_records.push_back(record);
++    else if (record[63:62] == 2'b01)
++      tile_records.push_back(record);
  
      // The first record after the drops carries the lost flag, and every later one is exact
      if (overflow_window && record[61]) begin
-@@ -377,6 +390,7 @@
-       if (!(kept == 21 || kept == 25 || kept == 31 || kept == 33 || kept == 41))
-         error($sformatf("%0d records kept before the loss, expected 2*T+2 words", kept));
+@@ -374,9 +391,11 @@
+       fifo_records = kept;
+       $display("note: %0d records kept in the status FIFO before the loss (TILES_PER_ROW = %0d)",
+                kept, kept - 1);
+-      if (!(kept == 21 || kept == 25 || kept == 31 || kept == 33 || kept == 41))
+-        error($sformatf("%0d records kept before the loss, expected 2*T+2 words", kept));
++      if (kept != MAX_COLUMNS + 1)
++        error($sformatf("%0d records kept before the loss, expected %0d from TILES_PER_ROW = %0d",
++                        kept, MAX_COLUMNS + 1, MAX_COLUMNS));
        while (expected_base < overflow_release && expected.size() > 0) begin
 +        record_dropped(0);
          void'(expected.pop_front());
          expected_base++;
        end
-@@ -404,6 +418,27 @@
+@@ -404,6 +423,27 @@
      pending = expected.size();
    endfunction
  
@@ -117,7 +151,16 @@
    // Called by the test at the end of a phase, when every record should have arrived
    function automatic void check_drained(string phase);
      if (unspecified)
-@@ -667,6 +702,8 @@
+@@ -484,7 +524,7 @@
+       return;
+     end
+     if (!geometry_in_range(write_bank)) begin
+-      error("bench: frame geometry outside the specified range or above 20 tiles per line");
++      error("bench: frame geometry outside the specified range or above TILES_PER_ROW columns");
+       unspecified = 1;
+       return;
+     end
+@@ -667,6 +707,8 @@
      beats_checked++;
      if (gross_beat)
        raise(CAUSE_GROSS, t, "difference above the gross limit");
@@ -126,7 +169,7 @@
  
      // Tile of this beat
      column = (2 * main_word) / tile_w;
-@@ -702,6 +739,7 @@
+@@ -702,6 +744,7 @@
        record[31:0]  = {2'b00, 10'(tile_count[column][2]), 10'(tile_count[column][1]),
                         10'(tile_count[column][0])};
        push_record(record);
@@ -134,7 +177,7 @@
        if (record[29:0] != 0)
          nonzero_tiles++;
        tile_max[column] = 0;
-@@ -720,8 +758,9 @@
+@@ -720,8 +763,9 @@
      main_seq_words = 0;
      if (main_line == height) begin
        record[63:32] = {2'b10, 1'b0, 8'(frame_number), 12'b0, causes};
@@ -177,7 +220,16 @@
        default: sts_tready <= 0;
      endcase
    end
-@@ -1078,6 +1081,44 @@
+@@ -349,7 +352,7 @@
+     regs_t sent;
+     logic [31:0] junk;
+     if (!geometry_in_range(r))
+-      fail("bench: packet geometry outside the specified range or above 20 tiles per line");
++      fail("bench: packet geometry outside the specified range or above TILES_PER_ROW columns");
+     sent = add_junk(r, random32());
+     raw_wait_unlock();
+     for (int k = 0; k < beats; k++) begin
+@@ -1078,6 +1081,151 @@
    endtask
  
    // ====================================================================
@@ -219,10 +271,117 @@
 +  endtask
 +
 +  // ====================================================================
++  // columns and rows: every tile set, and the largest number of tile rows
++  // ====================================================================
++
++  // Tile records that the test expects, by tile row and column: {largest, B, G, R}
++  logic [39:0] tile_expected [int];
++
++  function automatic void tile_error(int index, regs_t r, int x, int y, int channel, int delta);
++    int key;
++    logic [39:0] tile;
++    main_pipe.add_error(index, x, y, channel, delta);
++    key = (y / field(r, REG_TILE_HEIGHT)) * 64 + x / field(r, REG_TILE_WIDTH);
++    tile = tile_expected.exists(key) ? tile_expected[key] : '0;
++    tile[channel * 10 +: 10] = tile[channel * 10 +: 10] + 10'd1;
++    if (delta > int'(tile[39:30]))
++      tile[39:30] = 10'(delta);
++    tile_expected[key] = tile;
++  endfunction
++
++  // Tile records received since the phase's reset, against the test's own list
++  function automatic void expect_tiles(string name, int count);
++    logic [63:0] record;
++    logic [39:0] wanted;
++    int key;
++    int found;
++    if (scoreboard.tile_records.size() != count)
++      fail($sformatf("%s: %0d tile records, %0d expected", name, scoreboard.tile_records.size(),
++                     count));
++    found = 0;
++    foreach (scoreboard.tile_records[i]) begin
++      record = scoreboard.tile_records[i];
++      key = int'(record[60:53]) * 64 + int'(record[52:47]);
++      wanted = '0;
++      if (tile_expected.exists(key)) begin
++        wanted = tile_expected[key];
++        found++;
++      end
++      if ({record[41:32], record[29:0]} != wanted)
++        fail($sformatf("%s: %s, expected max %0d counts R %0d G %0d B %0d", name,
++                       scoreboard.describe(record), wanted[39:30], wanted[9:0], wanted[19:10],
++                       wanted[29:20]));
++    end
++    if (found != tile_expected.size())
++      fail($sformatf("%s: %0d of %0d tiles with errors reported", name, found,
++                     tile_expected.size()));
++    tile_expected.delete();
++  endfunction
++
++  task automatic test_columns();
++    regs_t r;
++    int index;
++    int tile_w;
++    int width;
++    int left;
++
++    // Reset geometry in two tile rows of 4 lines, with a largest difference of each
++    // column's own. Row 0 has it on line 0, so the tile set holds it over lines 1 to 3.
++    // Row 1 holds a count from line 5 and takes the largest on line 7.
++    new_phase("every tile column");
++    tile_w = MAX_WIDTH / MAX_COLUMNS;
++    r = border_regs(MAX_WIDTH, 8, tile_w, 4, 1);
++    index = frames(r, PATTERN_MID);
++    for (int column = 0; column < MAX_COLUMNS; column++) begin
++      left = column * tile_w;
++      tile_error(index, r, left + (7 * column) % tile_w, 0, column % 3, 20 + 2 * column);
++      tile_error(index, r, left + tile_w - 1 - (5 * column) % tile_w, 2, (column + 1) % 3, 13);
++      tile_error(index, r, left + (3 * column) % tile_w, 5, (column + 2) % 3, 13);
++      tile_error(index, r, left + tile_w - 1 - column % 2, 7, column % 3, 21 + 2 * column);
++    end
++    end_phase("every tile column");
++    expect_clean("every tile column");
++    expect_tiles("every tile column", 2 * MAX_COLUMNS);
++
++    // TILES_PER_ROW - 1 tiles of 8 pixels and a last one of 4, with differences in the
++    // last column on every tile row and one in the column before it
++    new_phase("partial last column");
++    width = 8 * (MAX_COLUMNS - 1) + 4;
++    r = border_regs(width, 8, 8, 2, 2);
++    index = frames(r, PATTERN_SKY);
++    tile_error(index, r, width - 4, 0, 0, 30);
++    tile_error(index, r, width - 1, 1, 2, 17);
++    tile_error(index, r, width - 3, 3, 1, 25);
++    tile_error(index, r, width - 2, 4, 0, 14);
++    tile_error(index, r, width - 1, 7, 1, 19);
++    tile_error(index, r, width - 5, 6, 2, 22);
++    end_phase("partial last column");
++    expect_clean("partial last column");
++    expect_tiles("partial last column", 4 * MAX_COLUMNS);
++  endtask
++
++  // 512 lines of 32 pixels in 256 tile rows of two, differences in rows 0 and 255
++  task automatic test_rows();
++    regs_t r;
++    int index;
++    new_phase("256 tile rows");
++    r = border_regs(MIN_WIDTH, 2 * MAX_ROWS, 8, 2, 1);
++    index = frames(r, PATTERN_RANDOM);
++    tile_error(index, r, 3, 0, 0, 40);
++    tile_error(index, r, 30, 1, 2, 15);
++    tile_error(index, r, 9, 2 * MAX_ROWS - 2, 1, 27);
++    tile_error(index, r, 31, 2 * MAX_ROWS - 1, 0, 33);
++    tile_error(index, r, 24, 2 * MAX_ROWS - 1, 2, 16);
++    end_phase("256 tile rows");
++    expect_clean("256 tile rows");
++    expect_tiles("256 tile rows", 4 * MAX_ROWS);
++  endtask
++
++  // ====================================================================
    // reset: in mid-traffic, between the raw and the main frame start
    // ====================================================================
  
-@@ -1335,7 +1376,7 @@
+@@ -1335,7 +1483,7 @@
      int count;
      regs_t unused;
  
@@ -231,7 +390,7 @@
      if (!readable({directory, "/raw.hex"}) || !readable({directory, "/main.hex"}) ||
          !readable({directory, "/status.hex"}) || !readable({directory, "/causes.hex"})) begin
        fail("model: vector files missing");
-@@ -1496,6 +1537,7 @@
+@@ -1496,6 +1644,7 @@
          if (index < 0 || index >= scoreboard.expected.size())
            fail("status FIFO model: record not waiting in the scoreboard");
          else if (edit_drop.pop_front()) begin
@@ -239,7 +398,7 @@
            scoreboard.expected.delete(index);
            scoreboard.pending = scoreboard.expected.size();
            records_removed++;
-@@ -1701,6 +1743,190 @@
+@@ -1701,6 +1850,190 @@
    endtask
  
    // ====================================================================
@@ -430,11 +589,25 @@
    // Test selection
    // ====================================================================
  
-@@ -1735,10 +1961,13 @@
+@@ -1708,6 +2041,11 @@
+     string remaining;
+     string name;
+     int split;
++    if (!(MAX_COLUMNS inside {20, 24, 30, 32, 40})) begin
++      $display("BENCH FAIL: TILES_PER_ROW is %0d, the bench needs the block's own as a define",
++               MAX_COLUMNS);
++      $fatal(1, "bench built without the block's TILES_PER_ROW");
++    end
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "clean";
+     if (!$value$plusargs("seed=%d", seed))
+@@ -1735,10 +2073,15 @@
          "lead":           test_lead();
          "hblank":         test_hblank();
          "borders":        test_borders();
 +        "geometry":       test_geometry();
++        "columns":        test_columns();
++        "rows":           test_rows();
          "reset":          test_reset();
          "backpressure":   test_backpressure();
          "fifo_collision": test_fifo_collision();

@@ -273,11 +273,12 @@ SRAM's views come from the kit in `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | Does |
 |---|---|
-| `make test` | The test command of continuous integration: model tests, `signoff` lock, design, bench, coverage and mutants of both levels, the flow through placement, the floorplan check, the early sign-off run and the project scripts on the placed database |
+| `make test` | The test command of continuous integration: model tests, `signoff` lock, design, bench, coverage and mutants of both levels, the tag fault-injection run, the flow through placement, the floorplan check, the early sign-off run and the project scripts on the placed database |
 | `make signoff` | Every stage to GDS and the hand-off views of release 1.0 in `build/flow/`, the ECO of release 1.1 and its views in `build/eco1/`, then `signoff run` and the project's checks on both final databases, the two levels side by side at `THREADS` each (several hours) |
 | `make release` | `signoff run --release` on both builds side by side, in `build/signoff_release/` and `build/signoff_release_eco1/` |
 | `make eco1-views` | Release 1.0's views, then the ECO (`make -C eco views`: patched sources, synthesis, patch, placement, routing and repair rounds, frozen table, finish and views) |
 | `make eco1-bench-check` | The ECO level's lock, design, bench, coverage and mutants |
+| `make eco1-tag-fault` | Tag bits flipped in the line-buffer SRAM model on release 1.1's RTL (`tests/fault/`) |
 | `make views` | The flow to the hand-off views only, with their checks |
 | `make place` | The flow through placement |
 | `make scan-flush`, `make xcheck`, `make enable-slack` | One project check on the placed database or the synthesized netlist |
