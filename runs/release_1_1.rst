@@ -373,3 +373,8 @@ A first form of the test, with tile rows of two lines, left the set 13
 mutant alive (seed 2, 28 of 30); rows of three lines catch it. No whole
 ``make signoff`` ran with the test.
 
+
+Commit d1e18b6 then gave the bench the block's ``TILES_PER_ROW`` and checks of
+every tile column, which catch the set 22 survivor, and run release-1.1b
+signed both levels off again with it (record "Release 1.1: bench at every tile
+column, tag faults").

@@ -49,3 +49,9 @@ release-1.1,groute,24,-0.030,-0.110,0.036,0,n/a,35098,57.71,2e097cc
 release-1.1,droute,24,0.439,0.000,-0.040,n/a,0,35121,57.71,2e097cc
 release-1.1,eco-1,24,0.452,0.000,0.096,n/a,0,35487,57.86,2e097cc
 release-1.1,final,24,0.452,0.000,0.096,n/a,n/a,35487,57.86,2e097cc
+release-1.1b,place,24,0.013,0.000,n/a,n/a,n/a,31331,54.85,d1e18b6
+release-1.1b,cts,24,0.085,0.000,0.074,n/a,n/a,34816,57.63,d1e18b6
+release-1.1b,groute,24,-0.030,-0.110,0.036,0,n/a,35098,57.71,d1e18b6
+release-1.1b,droute,24,0.439,0.000,-0.040,n/a,0,35121,57.71,d1e18b6
+release-1.1b,eco-1,24,0.452,0.000,0.096,n/a,0,35487,57.86,d1e18b6
+release-1.1b,final,24,0.452,0.000,0.096,n/a,n/a,35487,57.86,d1e18b6

@@ -149,8 +149,35 @@ ECO level's bench only, not its RTL, netlists or layout. In run geometry-a
 the ECO level passed `signoff run --only design,bench,coverage,mutants` and
 `--only gatesim` with it (gate runs on run release-1.1's netlists), and the
 extra draws then caught 29 of 30 (seed 2) and 18 of 20 control mutants (seed
-3). No whole `make signoff` has run with it; release 1.1's sign-off stands
-for commit 2e097cc and its bench.
+3).
+
+Release 1.0's bench sends at most 20 tile columns, so that one bench serves
+every allowed `TILES_PER_ROW`; at the built value of 24, tile sets 20 to 23
+were never simulated, and that bench stays locked with this gap. Commit
+d1e18b6 closes it in release 1.1's bench: `eco/design.json` gives the bench
+the block's `TILES_PER_ROW` as a define, and new checks send a 1920-pixel
+frame with differences in all 24 tile columns, a frame whose partial last
+column is the 24th, and 256 tile rows (test plan, section 7). Commit e8ebb1f
+added a fault-injection run of the tag cause on release 1.1's RTL (`make
+eco1-tag-fault`, in `make test`). Neither changes an RTL, netlist, layout or
+flow file. In run geometry-b the ECO level passed bench (twelve runs),
+coverage (lines 551 of 551, branches 198 of 199), mutants (30 of 30, 20 of
+20) and gate simulation (24 of 24), and the extra draws caught 29 of 30 with
+seed 2 and 19 of 20 control mutants with seed 3; the tile set 22 survivor is
+caught (record "Release 1.1: bench at every tile column, tag faults").
+
+Run release-1.1b built commit d1e18b6 with `make signoff THREADS=7` in a
+fresh clone with an empty build folder and signed both levels off with the
+new bench: SIGNOFF PASS for `velvetleaf_lsc` (29 checks passed) and for
+`velvetleaf_lsc_eco1` (30 passed; its bench ran the new checks on the RTL
+and gate simulation on both of its netlists, 24 of 24), DRC with the kit's
+extra rules, and the project's scripts passed on both final databases. Both
+levels came out identical to run release-1.1 through GDS and every view, so
+every figure above stands and runs/signoff.csv came out unchanged. `make
+release` on the same build passed on both levels too (30 and 31 checks
+passed, the record check among them). The run took 165 minutes, and `make
+release` 17 more (record "Release 1.1: bench at every tile column, tag
+faults", section 5).
 
 ## Targets and results
 
@@ -191,7 +218,9 @@ Release 1.1 is signed off: run release-1.1 (commit 2e097cc) gave SIGNOFF
 PASS for `velvetleaf_lsc` and `velvetleaf_lsc_eco1` with `make signoff` from
 a fresh clone, the project's scripts passed on both final databases, and
 `make release` (`signoff run --release`, nothing open) passed on both levels
-on the same build. Release 1.0 is signed off: run release-1.0 gave SIGNOFF
+on the same build. Run release-1.1b (commit d1e18b6) did the same with the
+release 1.1 bench that checks every tile column of the built configuration,
+and rebuilt both levels unchanged. Release 1.0 is signed off: run release-1.0 gave SIGNOFF
 PASS with `make signoff` from a fresh clone, and `signoff run --release`
 passed on the same build. The flow's own final slack equals sign-off's to
 the picosecond at every corner and mode (release-1 record, section 4), and
@@ -200,7 +229,9 @@ the hand-off constraints read alone give the same slack within 4 ps.
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
 table (doc/design_review.rst), the reference model and its tests, the RTL
 (frozen, below), the testbench (twelve runs holding fourteen tests, 100% of
-lines and 196 of 197 branches, all 30 and all 20 mutants caught), the
+lines and 196 of 197 branches, all 30 and all 20 mutants caught; release
+1.1's, twelve runs holding nineteen tests, 551 of 551 lines and 198 of 199
+branches), the fault-injection run of the tag cause, the
 constraints of both modes, the flow from synthesis through scan, power
 grid, placement, clock tree, routing and the ECO rounds to GDS, the
 stand-alone hand-off views and their checks, and the integration notes.
@@ -212,22 +243,24 @@ Open and not checked:
   route only the changed nets, with extraction, repair and routing in
   sessions of their own, and ran two repair rounds to their end on release
   1.0's database (release 1.1 record, section 4).
-* Three mutants from extra draws (seeds 2 and 3) of the ECO level survive
-  the bench, all in release 1.0's logic: SRAM slot 3's write register
-  stuck at 1 (no port-level difference found), the read side's `active`
-  flag without reset, and tile set 22's column select stuck at 1. At
-  `TILES_PER_ROW` = 24 no run sends more than 20 tile columns, so tile sets
-  20 to 23 are not covered (test plan, section 7). Sign-off's own draw
-  catches 30 of 30 and 20 of 20.
+* Two mutants from extra draws (seeds 2 and 3) of the ECO level survive
+  the bench, both in release 1.0's logic: SRAM slot 3's write register
+  stuck at 1 (no port-level difference found, no proof run) and the read
+  side's `active` flag without reset (the bank copy sets it again before any
+  read can issue; a copy of the RTL without the reset passed every run).
+  Sign-off's own draw catches 30 of 30 and 20 of 20 (test plan, section 7).
 * No test reaches the collision row of a cause raised in the cycle of a
   frame record's push (test plan, section 7).
 * After routing, the flow counts two nets at nine loads against Liberty's
   fanout limit of 8, from antenna diodes, and the views' reports show one of
   them. Sign-off counts the diodes as capacitance and not as fanout, and
   its electrical check passes.
-* The bench does not cover the tag cause, tile rows beyond 255 or
-  `test_mode` with `scan_en` high, and no test patterns were generated
-  (test plan, section 5).
+* Release 1.0's locked bench does not cover tile sets 20 to 23, the tag
+  cause or tile rows beyond 255. Release 1.1's bench covers the tile sets
+  and 256 tile rows, and the fault-injection run the tag cause; it flips
+  word 16 of a line in one geometry only. No run covers `test_mode` with
+  `scan_en` high, and no test patterns were generated (test plan, sections
+  5 and 7).
 * The limits' planned size is 62,000 cells, twice the requirements' figure
   of about 31,000. The size check bounds the synthesized cells at 1.5 times
   the planned figure, so it passes on the block (26,886 counted) but does
@@ -299,7 +332,7 @@ where compared (release-1 record, section 2.3).
 | `rtl/` | SystemVerilog, one module per file, top `velvetleaf_lsc` |
 | `tb/` | Testbench and its test plan |
 | `model/` | Bit-exact reference model and the vector generator |
-| `tests/` | Model tests, project-script tests, `cases/` with the project's own test inputs |
+| `tests/` | Model tests, project-script tests, `cases/` with the project's own test inputs, `fault/` with the tag fault-injection run |
 | `eco/` | Release 1.1: the RTL, bench and model patches, the ECO's model vectors, its design file and its stages (`eco/Makefile`) |
 | `constraints/` | SDC of both modes |
 | `flow/` | The team's OpenROAD and Yosys flow under make, ECO stage included |
