@@ -44,7 +44,7 @@ $(STAMPS)/%.settings: FORCE
 SETTINGS_synth     = TOP TILES_PER_ROW SYNTH_ARGS ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF \
                      SYNTH_DONT_USE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
                      SLOW_CELL_LIB SLOW_MACRO_LIBS RTL_FILES
-SETTINGS_floorplan = PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SOUTH_CHANNEL \
+SETTINGS_floorplan = PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT SOUTH_CHANNEL \
                      COLUMN_CHANNEL PAIR_GAP MACRO_HALO WEST_PIN_LAYER WEST_PIN_PITCH \
                      NORTH_PIN_LAYER NORTH_PIN_PITCH PIN_LENGTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      MACRO_MASTER TECH_LEF CELL_LEF MACRO_LEFS FLOW_SDC

@@ -54,6 +54,10 @@ PLACE_SITE             =  CoreSite
 CORE_UTILIZATION       =  0.52
 CORE_ASPECT            =  1.6
 CORE_MARGIN            =  10
+# Release 1.0's outline (664 rows of 3266 sites), which the utilization and
+# aspect above gave it; base-layer re-spins keep it.
+CORE_WIDTH             =  1567.68
+CORE_HEIGHT            =  2509.92
 SOUTH_CHANNEL          =  80
 COLUMN_CHANNEL         =  160
 MACRO_HALO             =  5

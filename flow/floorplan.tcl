@@ -46,11 +46,25 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core from utilization and aspect, widened to whole sites and rows
+# Core that utilization and aspect would give, widened to whole sites and
+# rows; reported only. The outline is held at CORE_WIDTH x CORE_HEIGHT,
+# the outline that release 1.0 derived this way and that releases 1.1 and
+# 2.0 keep (base-layer re-spins keep outline, pins and macro placement).
 set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set width     [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set width     [expr {ceil($width / $site_width) * $site_width}]
-set height    [expr {round($width * $::env(CORE_ASPECT) / $row_height) * $row_height}]
+set sized_w   [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
+set sized_w   [expr {ceil($sized_w / $site_width) * $site_width}]
+set sized_h   [expr {round($sized_w * $::env(CORE_ASPECT) / $row_height) * $row_height}]
+puts [format "floorplan: utilization %.2f and aspect %.2f would give a core of %.2f x %.2f um" \
+    $::env(CORE_UTILIZATION) $::env(CORE_ASPECT) $sized_w $sized_h]
+
+set width  $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+foreach {size step name} [list $width $site_width CORE_WIDTH $height $row_height CORE_HEIGHT] {
+    set count [expr {round($size / $step)}]
+    if {abs($count * $step - $size) > 1e-6} {
+        error "floorplan: $name $size um is not a whole number of [format %.2f $step] um steps"
+    }
+}
 set margin_x  [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y  [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 
