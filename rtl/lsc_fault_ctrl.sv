@@ -6,6 +6,7 @@
 module lsc_fault_ctrl (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        cmp_valid,
     input  logic [5:0]  over,
     input  logic        gross_hit,
@@ -76,14 +77,27 @@ module lsc_fault_ctrl (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The level moves only at a line end or an error beat, so a gate on
+    // that enable clocks it (record "Release 1.1: where the clock power
+    // goes", section 10: 16 registers of this unit hold while clocked,
+    // 0.077 mW at their clock pins).
+    logic bucket_clk;
+
+    lsc_clock_gate u_bucket_gate (
+        .clk         (clk),
+        .enable      (line_end || error_beat),
+        .test_enable (scan_en),
+        .gated_clk   (bucket_clk)
+    );
+
+    always_ff @(posedge bucket_clk or negedge rst_n) begin
         if (!rst_n) begin
             bucket_level <= '0;
         end else if (line_end && error_beat) begin
             bucket_level <= raised_leaked;
         end else if (line_end) begin
             bucket_level <= kept_leaked;
-        end else if (error_beat) begin
+        end else begin
             bucket_level <= raised_level;
         end
     end

@@ -107,48 +107,68 @@ module lsc_linebuf_rd (
     // word 0 are never the last ones.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            active         <= 1'b0;
-            shadow_parity  <= 1'b0;
-            issue_word     <= 10'd0;
-            issue_line     <= 11'd0;
-            issue_sequence <= 4'd0;
-            issue_slot     <= 6'b000001;
-            issue_last     <= 1'b0;
-            issue_top      <= 1'b1;
-            issue_bottom   <= 1'b0;
-            need_word      <= 10'd1;
-            need_sequence  <= 4'd1;
+            issue_word <= 10'd0;
+            issue_last <= 1'b0;
+            need_word  <= 10'd1;
         end else if (copy) begin
-            active         <= 1'b1;
-            shadow_parity  <= raw_parity;
-            issue_word     <= 10'd0;
-            issue_line     <= 11'd0;
-            issue_sequence <= frame_sequence;
-            issue_slot     <= frame_slot;
-            issue_last     <= 1'b0;
-            issue_top      <= 1'b1;
-            issue_bottom   <= 1'b0;
-            need_word      <= 10'd1;
-            need_sequence  <= frame_sequence + 4'd1;
+            issue_word <= 10'd0;
+            issue_last <= 1'b0;
+            need_word  <= 10'd1;
         end else if (issue) begin
             if (issue_last) begin
-                issue_word     <= 10'd0;
-                issue_line     <= line_next;
-                issue_sequence <= issue_sequence + 4'd1;
-                issue_slot     <= {issue_slot[4:0], issue_slot[5]};
-                issue_last     <= 1'b0;
-                issue_top      <= 1'b0;
-                issue_bottom   <= bottom_next;
-                need_word      <= 10'd1;
-                need_sequence  <= bottom_next ? issue_sequence + 4'd1 : issue_sequence + 4'd2;
-                if (issue_bottom) begin
-                    active <= 1'b0;
-                end
+                issue_word <= 10'd0;
+                issue_last <= 1'b0;
+                need_word  <= 10'd1;
             end else begin
                 issue_word <= word_next;
                 issue_last <= last_next;
                 need_word  <= last_next ? word_next : word_after;
             end
+        end
+    end
+
+    // The word moves on every issue; the line, its sequence, slot and
+    // border flags, the sequence it needs, and the frame state move only
+    // at a copy or a line's last issue, so a gate on that enable clocks
+    // them (record "Release 1.1: where the clock power goes", section 10:
+    // 29 registers of this unit hold while clocked, 0.140 mW at their clock
+    // pins).
+    logic line_clk;
+
+    lsc_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (copy || (issue && issue_last)),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active         <= 1'b0;
+            shadow_parity  <= 1'b0;
+            issue_line     <= 11'd0;
+            issue_sequence <= 4'd0;
+            issue_slot     <= 6'b000001;
+            issue_top      <= 1'b1;
+            issue_bottom   <= 1'b0;
+            need_sequence  <= 4'd1;
+        end else if (copy) begin
+            active         <= 1'b1;
+            shadow_parity  <= raw_parity;
+            issue_line     <= 11'd0;
+            issue_sequence <= frame_sequence;
+            issue_slot     <= frame_slot;
+            issue_top      <= 1'b1;
+            issue_bottom   <= 1'b0;
+            need_sequence  <= frame_sequence + 4'd1;
+        end else begin
+            active         <= active & ~issue_bottom;
+            issue_line     <= line_next;
+            issue_sequence <= issue_sequence + 4'd1;
+            issue_slot     <= {issue_slot[4:0], issue_slot[5]};
+            issue_top      <= 1'b0;
+            issue_bottom   <= bottom_next;
+            need_sequence  <= bottom_next ? issue_sequence + 4'd1 : issue_sequence + 4'd2;
         end
     end
 

@@ -102,31 +102,48 @@ module lsc_linebuf_wr (
     // Arming and framing
     // ------------------------------------------------------------------
 
+    // The word position moves on every beat. The line position, framing
+    // state, line sequence and slot move only at a restart or a line end,
+    // so a gate on that enable clocks them (record "Release 1.1: where the
+    // clock power goes", section 10: 34 registers of this unit hold while
+    // clocked, 0.164 mW at their clock pins).
+    logic line_end;
+    logic line_clk;
+
+    assign line_end = counted & word_last;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            raw_word <= 10'd0;
+        end else if (restart) begin
+            raw_word <= 10'd1;
+        end else if (counted) begin
+            raw_word <= word_last ? 10'd0 : word_next;
+        end
+    end
+
+    // A restart is a start, which is never a line end
+    lsc_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (restart | line_end),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
         if (!rst_n) begin
             raw_armed  <= 1'b0;
             open       <= 1'b0;
-            raw_word   <= 10'd0;
             raw_line   <= 11'd0;
             raw_parity <= 1'b0;
         end else if (restart) begin
-            raw_armed <= bank_complete;
-            open      <= bank_complete;
-            raw_word  <= 10'd1;
-            raw_line  <= 11'd0;
-            if (bank_complete) begin
-                raw_parity <= ~raw_parity;
-            end
-        end else if (counted) begin
-            if (word_last) begin
-                raw_word <= 10'd0;
-                raw_line <= line_next;
-                if (line_last) begin
-                    open <= 1'b0;
-                end
-            end else begin
-                raw_word <= word_next;
-            end
+            raw_armed  <= bank_complete;
+            open       <= bank_complete;
+            raw_line   <= 11'd0;
+            raw_parity <= raw_parity ^ bank_complete;
+        end else begin
+            raw_line <= line_next;
+            open     <= open & ~line_last;
         end
     end
 
@@ -141,21 +158,32 @@ module lsc_linebuf_wr (
     logic [3:0] raw_sequence;
     logic [5:0] raw_slot;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic sequence_clk;
+
+    lsc_clock_gate u_sequence_gate (
+        .clk         (clk),
+        .enable      (line_end),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             raw_sequence <= 4'd0;
             raw_slot     <= 6'b000001;
-        end else if (counted && word_last) begin
+        end else begin
             raw_sequence <= raw_sequence + 4'd1;
             raw_slot     <= {raw_slot[4:0], raw_slot[5]};
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Taken at a frame start, behind the geometry's gate (record "Release
+    // 1.1: where the clock power goes", section 10)
+    always_ff @(posedge geometry_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_sequence <= 4'd0;
             frame_slot     <= 6'b000001;
-        end else if (frame_start) begin
+        end else begin
             frame_sequence <= raw_sequence;
             frame_slot     <= raw_slot;
         end

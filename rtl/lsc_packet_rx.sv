@@ -6,6 +6,7 @@
 module lsc_packet_rx (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
 
     input  logic       raw_beat,
     input  logic       raw_config,
@@ -64,7 +65,6 @@ module lsc_packet_rx (
         if (!rst_n) begin
             synced <= 1'b0;
             open   <= 1'b0;
-            count  <= 6'd0;
         end else begin
             if (exact) begin
                 synced <= 1'b1;
@@ -74,9 +74,27 @@ module lsc_packet_rx (
             end else if (taken) begin
                 open <= 1'b1;
             end
-            if (taken && bank_index != BEYOND) begin
-                count <= bank_index + 6'd1;
-            end
+        end
+    end
+
+    // The beat count moves only on a bank write, so a gate on that enable
+    // clocks it (record "Release 1.1: where the clock power goes", section
+    // 10: 8 registers of this unit hold while clocked, 0.039 mW at their
+    // clock pins).
+    logic count_clk;
+
+    lsc_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (bank_write),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 6'd0;
+        end else begin
+            count <= bank_index + 6'd1;
         end
     end
 

@@ -51,12 +51,30 @@ module lsc_report #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_pending <= 1'b0;
-            frame_number  <= '0;
         end else begin
             frame_pending <= frame_done;
-            if (frame_pending) begin
-                frame_number <= frame_number + 8'd1;
-            end
+        end
+    end
+
+    // The frame number, the FIFO's pointers and its count move only on
+    // their own events, so gates on those enables clock them (record
+    // "Release 1.1: where the clock power goes", section 10: 23 registers
+    // of this unit hold while clocked, 0.111 mW at their clock pins). The
+    // read pointer moves with the second word, behind u_second_gate.
+    logic frame_clk;
+
+    lsc_clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (frame_pending),
+        .test_enable (scan_en),
+        .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_number <= '0;
+        end else begin
+            frame_number <= frame_number + 8'd1;
         end
     end
 
@@ -148,28 +166,45 @@ module lsc_report #(
     assign count_up   = count + COUNT_BITS'(1);
     assign count_down = count - COUNT_BITS'(1);
 
+    // A load and a push in one cycle leave the count as it is
+    logic count_clk;
+    logic push_clk;
+
+    lsc_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (load != push),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= '0;
+        end else begin
+            count <= load ? count_down : count_up;
+        end
+    end
+
+    lsc_clock_gate u_push_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (push_clk)
+    );
+
+    always_ff @(posedge push_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+        end else begin
+            write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + POINTER_BITS'(1);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count         <= '0;
-            write_pointer <= '0;
-            read_pointer  <= '0;
             sts_tvalid    <= 1'b0;
             sts_tlast     <= 1'b0;
         end else begin
-            if (load) begin
-                count <= push ? count : count_down;
-            end else if (push) begin
-                count <= count_up;
-            end
-
-            if (push) begin
-                write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + POINTER_BITS'(1);
-            end
-
-            if (load) begin
-                read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
-            end
-
             if (load) begin
                 sts_tvalid <= 1'b1;
             end else if (take && sts_tlast) begin
@@ -216,6 +251,14 @@ module lsc_report #(
 
     always_ff @(posedge second_clk) begin
         second_word <= oldest[29:0];
+    end
+
+    always_ff @(posedge second_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+        end else begin
+            read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
+        end
     end
 
 endmodule

@@ -6,6 +6,7 @@
 module lsc_tap_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        raw_tvalid,
     input  logic        raw_tready,
@@ -90,21 +91,30 @@ module lsc_tap_in (
         if (!rst_n) begin
             open      <= 1'b0;
             beat_word <= 10'd0;
-            beat_line <= 11'd0;
         end else if (beat) begin
-            if (word_last) begin
-                beat_word <= 10'd0;
-                if (line_last) begin
-                    open      <= 1'b0;
-                    beat_line <= 11'd0;
-                end else begin
-                    open      <= 1'b1;
-                    beat_line <= line_next;
-                end
-            end else begin
-                open      <= 1'b1;
-                beat_word <= word_next;
-            end
+            open      <= ~(word_last & line_last);
+            beat_word <= word_last ? 10'd0 : word_next;
+        end
+    end
+
+    // The line moves only at a line end, so a gate on that enable clocks it
+    // (record "Release 1.1: where the clock power goes", section 10: 12
+    // registers of this unit hold while clocked, 0.058 mW at their clock
+    // pins).
+    logic line_clk;
+
+    lsc_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (beat & word_last),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_line <= 11'd0;
+        end else begin
+            beat_line <= line_last ? 11'd0 : line_next;
         end
     end
 

@@ -174,9 +174,6 @@ module lsc_tile_accum #(
         if (!rst_n) begin
             working   <= '0;
             tile_beat <= '0;
-            column    <= '0;
-            row_line  <= '0;
-            row       <= '0;
         end else begin
             if (tile_end) begin
                 working   <= loaded;
@@ -185,22 +182,51 @@ module lsc_tile_accum #(
                 working   <= updated;
                 tile_beat <= tile_beat + 11'd1;
             end
+        end
+    end
 
-            if (line_end) begin
-                column <= '0;
-            end else if (tile_end) begin
-                column <= next_column;
-            end
+    // The column moves only at a tile end, and the row and its line only
+    // at a line end, which is a tile end too; a frame end is a line end.
+    // Gates on those enables clock them (record "Release 1.1: where the
+    // clock power goes", section 10: 24 registers of this unit hold while
+    // clocked, 0.107 mW at their clock pins).
+    logic column_clk;
+    logic row_clk;
 
-            if (frame_end) begin
-                row_line <= '0;
-                row      <= '0;
-            end else if (line_end && row_end) begin
-                row_line <= '0;
-                row      <= row + 8'd1;
-            end else if (line_end) begin
-                row_line <= row_line + 11'd1;
-            end
+    lsc_clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (cmp_valid && tile_end),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column <= '0;
+        end else begin
+            column <= line_end ? '0 : next_column;
+        end
+    end
+
+    lsc_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (cmp_valid && line_end),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_line <= '0;
+            row      <= '0;
+        end else if (frame_end) begin
+            row_line <= '0;
+            row      <= '0;
+        end else if (row_end) begin
+            row_line <= '0;
+            row      <= row + 8'd1;
+        end else begin
+            row_line <= row_line + 11'd1;
         end
     end
 

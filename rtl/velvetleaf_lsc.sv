@@ -70,6 +70,7 @@ module velvetleaf_lsc #(
     lsc_tap_in u_tap_in (
         .clk          (clk),
         .rst_n        (reset_n),
+        .scan_en      (scan_en),
         .raw_tvalid   (raw_tvalid),
         .raw_tready   (raw_tready),
         .raw_tdata    (raw_tdata),
@@ -129,6 +130,7 @@ module velvetleaf_lsc #(
     lsc_packet_rx u_packet_rx (
         .clk          (clk),
         .rst_n        (reset_n),
+        .scan_en      (scan_en),
         .raw_beat     (raw_beat),
         .raw_config   (raw_user[1]),
         .raw_last     (raw_last),
@@ -410,6 +412,7 @@ module velvetleaf_lsc #(
     lsc_fault_ctrl u_fault_ctrl (
         .clk             (clk),
         .rst_n           (reset_n),
+        .scan_en         (scan_en),
         .cmp_valid       (cmp_valid),
         .over            (over),
         .gross_hit       (gross_hit),

@@ -71,7 +71,11 @@ def build(files, out):
     out.mkdir(parents=True, exist_ok=True)
     binary = out / "obj" / "tag_fault_tb"
     binary.unlink(missing_ok=True)
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", str(THREADS), "--build-jobs", str(THREADS),
+    # Registers behind a clock gate take their asynchronous reset only from
+    # the reset's falling edge while their gate is shut. Verilator starts
+    # every variable at 0 with no edge, so --x-initial-edge gives the
+    # reset's first edge, as a four-state simulator does.
+    command = ["verilator", "--binary", "--timing", "--assert", "--x-initial-edge", "-j", str(THREADS), "--build-jobs", str(THREADS),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--top-module", "tag_fault_tb",
                "--Mdir", str(out / "obj"), "-o", "tag_fault_tb", *map(str, KIT_MODELS), *map(str, files), str(BENCH)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
