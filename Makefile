@@ -17,7 +17,7 @@ PLACED   = build/flow/place/velvetleaf_lsc.odb
 test: model-test bench-check tag-fault flow-place floorplan-check early script-tests
 
 model-test:
-	python3 -m pytest -q -m "not slow" --ignore=tests/fault tests
+	python3 -m pytest -q -m "not slow and not views" --ignore=tests/fault tests
 
 bench-check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -76,6 +76,9 @@ signoff: views
 	python3 scripts/enable_slack.py $(FINAL) --spef-slow $(VIEWS)/velvetleaf_lsc_slow.spef \
 	    --spef-fast $(VIEWS)/velvetleaf_lsc_fast.spef --report build/scripts/enable_slack.rpt || status=1; \
 	$(MAKE) -C flow check-floorplan THREADS=$(THREADS) || status=1; \
+	python3 scripts/port_timing.py $(VIEWS) --out build/scripts/port_timing \
+	    --report build/scripts/port_timing.rpt || status=1; \
+	PORT_TIMING_VIEWS=$(abspath $(VIEWS)) python3 -m pytest -q -m views tests/test_project_scripts.py || status=1; \
 	exit $$status
 
 # The release bars on the same build: nothing may be open. On a block of

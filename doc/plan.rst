@@ -386,6 +386,54 @@ gives the read path its time after access. The register tree's
 insertion is set by that: it is balanced to itself and not shortened below
 the SRAM clocks' arrival plus that hold.
 
+5.2 Register gating
+-------------------
+
+Release 1.1's baseline found 149 registers that held or rarely toggled while
+their clock ran on the workload and whose RTL gave them a load enable true in
+at most 2% of the cycles, about 0.71 mW at their clock pins (record "Release
+1.1: where the clock power goes", section 10). Release 2.0 moves 142 of them,
+with ``count[0]`` of ``lsc_report`` and ``column[0]`` of ``lsc_tile_accum``
+that share their enables, behind eleven new gates from ``lsc_clock_gate``
+(test enable on ``scan_en``). Each gate takes the register's own load
+enable, which the register's ``if`` no longer repeats, so the enable stays
+the function's and the bench covers it. Two more groups join gates that the
+RTL had: the frame's sequence and slot take the frame start's geometry gate,
+and the status FIFO's read pointer takes the second word's gate, both on the
+same enable.
+
+.. table:: Gates of release 2.0
+
+   ==================  ===================  =================================  ========================================
+   Unit                Gate                 Enable                             Registers
+   ==================  ===================  =================================  ========================================
+   ``lsc_tap_in``      ``u_line_gate``      main beat at a line's last word    ``beat_line`` (11)
+   ``lsc_packet_rx``   ``u_count_gate``     bank write                         ``count`` (6)
+   ``lsc_linebuf_wr``  ``u_line_gate``      restart or line end                ``raw_line``, ``open``, ``raw_armed``,
+                                                                               ``raw_parity`` (14)
+   ``lsc_linebuf_wr``  ``u_sequence_gate``  line end                           ``raw_sequence``, ``raw_slot`` (10)
+   ``lsc_linebuf_wr``  ``u_geometry_gate``  frame start (gate of release 1.0)  ``frame_sequence``, ``frame_slot`` (10)
+   ``lsc_linebuf_rd``  ``u_line_gate``      copy, or the issue of a line's     ``active``, ``shadow_parity``,
+                                            last word                          ``issue_line``, ``issue_sequence``,
+                                                                               ``issue_slot``, ``issue_top``,
+                                                                               ``issue_bottom``, ``need_sequence`` (29)
+   ``lsc_tile_accum``  ``u_column_gate``    compared beat at a tile end        ``column`` (6)
+   ``lsc_tile_accum``  ``u_row_gate``       compared beat at a line end        ``row_line``, ``row`` (19)
+   ``lsc_fault_ctrl``  ``u_bucket_gate``    line end or error beat             ``bucket_level`` (16)
+   ``lsc_report``      ``u_frame_gate``     frame record made                  ``frame_number`` (8)
+   ``lsc_report``      ``u_count_gate``     a load without a push or a push    ``count`` (5)
+                                            without a load
+   ``lsc_report``      ``u_push_gate``      push                               ``write_pointer`` (5)
+   ``lsc_report``      ``u_second_gate``    load (gate of release 1.0)         ``read_pointer`` (5)
+   ==================  ===================  =================================  ========================================
+
+Seven candidates stay on their clocks: ``main_armed`` of ``lsc_tap_in``,
+``open`` and ``synced`` of ``lsc_packet_rx``, ``write_complete``,
+``write_locked`` and ``main_done`` of ``lsc_frame_params`` and ``lost`` of
+``lsc_report``. Each is a single flop with an enable of its own, whose
+clock pin draws about 3 uW on the workload, about what a gate of its own
+draws with its leaf (0.002 mW for the gate alone).
+
 6 Floorplan
 ===========
 

@@ -292,3 +292,43 @@ def test_check_floorplan_fails_on_bad_abstract(tmp_path):
     assert "FAIL  abstract blocks Metal5 over the core" in output
     assert "FAIL  abstract has no shape above TopMetal1 (found ['TopMetal2'])" in output
     assert "check_floorplan: FAIL, 3 item(s)" in output
+
+
+# ======================================================================
+# Clock and port timing of the hand-off views
+# ======================================================================
+
+VIEWS = Path(os.environ.get("PORT_TIMING_VIEWS", ROOT / "build" / "flow" / "views"))
+VIEW_FILES = ["velvetleaf_lsc.v", "velvetleaf_lsc_slow.spef", "velvetleaf_lsc_fast.spef",
+              "velvetleaf_lsc_func.sdc", "velvetleaf_lsc_shift.sdc"] + \
+             [f"velvetleaf_lsc_{mode}_{corner}.lib" for mode in ("func", "shift") for corner in ("slow", "fast")]
+
+
+@pytest.mark.views
+def test_port_timing_passes_on_views(tmp_path):
+    require("openroad", inputs=[VIEWS / name for name in VIEW_FILES])
+    report = tmp_path / "port_timing.rpt"
+    code, output = run("port_timing.py", VIEWS, "--out", tmp_path, "--report", report)
+    assert code == 0
+    assert "PORT TIMING PASS (6 sessions" in output
+    assert re.search(r"^Registers, mean +\d+\.\d{3} ns +\d+\.\d{3} ns$", output, re.M)
+    assert re.search(r"^SRAM clock pins, ideal edge +\d+\.\d{3} to \d+\.\d{3} ns +\d+\.\d{3} to \d+\.\d{3} ns$",
+                     output, re.M)
+    assert len(re.findall(r"^(func|shift), (slow|fast)( +\d+\.\d{3} ns){4}$", output, re.M)) == 4
+    slack_rows = re.findall(r"^(raw_\*, main_\*|sts_tready|sts_tvalid, sts_tdata, sts_tlast|fault|"
+                            r"scan_in, shift mode|scan_out, shift mode)( +[+-]\d+\.\d{3} ns){4}$", output, re.M)
+    assert len(slack_rows) == 6
+    assert report.read_text() in output
+
+
+def test_port_timing_fails_without_fast_spef(tmp_path):
+    views = tmp_path / "views"
+    views.mkdir()
+    for name in VIEW_FILES:
+        if name != "velvetleaf_lsc_fast.spef":
+            (views / name).write_text("")
+    code, output = run("port_timing.py", views, "--out", tmp_path / "work")
+    assert code != 0
+    assert "PORT TIMING FAIL" in output
+    assert "missing SPEF, fast corner: " in output and output.count("missing") == 1
+    assert "sessions" not in output
