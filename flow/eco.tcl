@@ -16,6 +16,12 @@
 # route: in one session, the second round's repair stopped with RSZ-0074
 # (a route to 2 pins where the net had 3). The database written is the
 # one that the last extraction timed.
+#
+# A net whose extracted network does not reach every pin (release-2.0c:
+# a tie net's stub joined another wire in mid-segment, which the extractor
+# does not see as a junction) makes the round fail its margins too. The
+# next round removes only those nets' wires and routes them again before
+# it extracts.
 
 source $::env(FLOW_DIR)/load.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -90,6 +96,34 @@ proc liberty_misses {} {
     return $misses
 }
 
+# Nets whose driver reaches some of its loads only, by the extraction
+# read last
+proc open_nets {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set nets {}
+    set partial 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+            set partial 1
+            continue
+        }
+        if {[regexp {^Found } $line]} {
+            set partial 0
+            continue
+        }
+        if {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+            set pin [get_pins -quiet $driver]
+            if {[llength $pin] == 0} {
+                error "eco: no pin $driver of a partially extracted net"
+            }
+            lappend nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # Each cell's master, place and orientation
 proc cell_states {} {
     set states [dict create]
@@ -107,6 +141,25 @@ proc cell_states {} {
 source $::env(RC_SETTINGS)
 source $::env(FLOW_DIR)/route_setup.tcl
 define_process_corner -ext_model_index 0 X
+
+# Nets that the last round found open are routed again on their own
+set routed $::env(STAGE_INPUT)
+set listed $eco_dir/open_nets.txt
+if {[file exists $listed]} {
+    set channel [open $listed]
+    set names [read -nonewline $channel]
+    close $channel
+    file delete $listed
+    global_route -grid_origin [list 0 $origin] -start_incremental
+    foreach name $names {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    route_detailed $dir
+    set routed $dir/rerouted.odb
+    write_db $routed
+    puts "eco: round $round routed again: $names"
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -130,15 +183,17 @@ set ::env(REPORT_DIR) $eco_dir
 
 set slacks [worst_slacks]
 lassign [liberty_misses] slew_misses cap_misses fanout_misses
-puts [format "eco: round %d extracted: %s; %d slew, %d capacitance and %d fanout misses" \
-    $round [slack_line $slacks] $slew_misses $cap_misses $fanout_misses]
+set opens [open_nets]
+puts [format "eco: round %d extracted: %s; %d slew, %d capacitance and %d fanout misses, %d open nets %s" \
+    $round [slack_line $slacks] $slew_misses $cap_misses $fanout_misses [llength $opens] [join $opens]]
 set channel [open $eco_dir/rounds.rpt a]
 if {$round == 0} {
-    puts $channel [format "%-6s %-8s %9s %9s %6s %6s %7s" round corner setup hold slew cap fanout]
+    puts $channel [format "%-6s %-8s %9s %9s %6s %6s %7s %5s" round corner setup hold slew cap fanout open]
 }
 foreach corner {slow fast} {
-    puts $channel [format "%-6d %-8s %+9.3f %+9.3f %6d %6d %7d" $round $corner \
-        [dict get $slacks $corner setup] [dict get $slacks $corner hold] $slew_misses $cap_misses $fanout_misses]
+    puts $channel [format "%-6d %-8s %+9.3f %+9.3f %6d %6d %7d %5d" $round $corner \
+        [dict get $slacks $corner setup] [dict get $slacks $corner hold] $slew_misses $cap_misses $fanout_misses \
+        [llength $opens]]
 }
 close $channel
 
@@ -146,8 +201,9 @@ close $channel
 # load against Liberty's 8, and antenna diodes push a few nets to 9 in
 # every routing, while sign-off's fanout check read route-5's worst pin
 # as 6.
-set met [expr {[worst_of $slacks setup] >= $margin && [worst_of $slacks hold] >= $margin
-               && $slew_misses == 0 && $cap_misses == 0}]
+set timed [expr {[worst_of $slacks setup] >= $margin && [worst_of $slacks hold] >= $margin
+                 && $slew_misses == 0 && $cap_misses == 0}]
+set met   [expr {$timed && [llength $opens] == 0}]
 
 # ======================================================================
 # Last round
@@ -160,6 +216,9 @@ if {$met || $round >= $rounds} {
     if {[worst_of $slacks setup] < 0 || [worst_of $slacks hold] < 0} {
         error "eco: below zero after $round rounds: [slack_line $slacks]"
     }
+    if {[llength $opens] > 0} {
+        error "eco: open after $round rounds: $opens"
+    }
     if {!$met} {
         puts "eco: warning: margin of $margin ns or the Liberty limits not met after $round rounds"
     }
@@ -167,10 +226,18 @@ if {$met || $round >= $rounds} {
     # stage's result is this round's input as the router wrote it
     # (release-1's first sign-off run failed its routing check on 8,406
     # Metal2 minimum-area violations from a database written here).
-    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    file copy -force $routed $::env(STAGE_OUTPUT)
     set channel [open $eco_dir/done w]
     puts $channel $round
     close $channel
+    exit
+}
+
+if {$timed} {
+    set channel [open $listed w]
+    puts $channel $opens
+    close $channel
+    file copy -force $routed $eco_dir/round[expr {$round + 1}].odb
     exit
 }
 
