@@ -22,9 +22,9 @@ functional ECO on release 1.0, and their runs are those of the release 1.1
 record. The findings R2-1 to R2-7 come from a review of the release 2.0
 plan, the re-spin with release 1.1 folded in and the clock network rebuilt
 for power. Their runs are those of the records "Release 1.1: where the clock
-power goes" and "Release 2.0: a clock tree for power". Where a row says that
-a run is still to come, the finding is fixed in the plan but not yet
-covered.
+power goes", "Release 2.0: a clock tree for power" and "Release 2.0:
+outline, register gating and sign-off". Where a row says that a run is
+still to come, the finding is fixed in the plan but not yet covered.
 
 2 Findings
 ==========
@@ -131,22 +131,22 @@ test or run.
      - A tree that just meets 12.0 mW leaves 38.8 mW, over the 38.0 mW goal, with gating optional, and slower leaf edges add register power.
      - High
      - Both goals stay. Gating makes up what the tree does not save. The baseline splits the power by cause before any change.
-     - Run power-1.1 (baseline split). Tree trials at the clock-tree and global-route stages with the workload's activity (tree-0 to tree-9). Sign-off power of the routed head: run release-2.0a
+     - Run power-1.1 (baseline split). Tree trials at the clock-tree and global-route stages with the workload's activity (tree-0 to tree-9). Gating of 142 of the 149 candidates (design plan, section 5.2; run gate-a). Sign-off power of the release run: 31.594 mW, clock network 5.504 mW (run release-2.0e; the tree alone gave 32.721 and 6.045 mW in run release-2.0a)
    * - R2-2
      - Clusters sized by slew alone break the fanout limit of 8 at every leaf.
      - High
      - Every clock net of the tree has at most 8 loads. The saving comes from buffer sizes, the levels above the leaves, the gate sub-trees and the SRAM trunk.
-     - ``flow/clock_tree.tcl`` groups at most 8 loads per buffer. Electrical check (fanout) of run release-2.0a
+     - ``flow/clock_tree.tcl`` groups at most 8 loads per buffer. Electrical check (fanout) of runs release-2.0a and release-2.0e
    * - R2-3
      - A leaf sized to exactly 150 ps at typical reaches about 210 ps at slow, with no margin.
      - Low
      - Leaves and buffer distance are sized for 110 ps at typical. The clock-tree stage fails above 120 ps at typical and reports the slow corner's slews.
-     - ``flow/clock_typical.tcl`` (seen failing at a 50 ps limit), the clock check of run release-2.0a, the tree record
+     - ``flow/clock_typical.tcl`` (seen failing at a 50 ps limit), the clock check of runs release-2.0a and release-2.0e (103 ps at typical), the tree record
    * - R2-4
      - A wide pending row could let a bench failure land unseen.
      - Medium
      - The locked row only allows listing. The project's own rows name each miss under its own key, and the bench, coverage and mutants pass at every landing.
-     - ``signoff run --only lock,design,bench,coverage,mutants`` in CI at every landing (run fold-a on the fold)
+     - ``signoff run --only lock,design,bench,coverage,mutants`` in CI at every landing (run fold-a on the fold, run gate-a on the gating); ``signoff/pending`` empty at the release run
    * - R2-5
      - The locked bench reads ``tests/cases/vectors``, so the lock check fails until the fold lands.
      - Low

@@ -15,15 +15,15 @@ raw tap and the main-output tap of the image pipe and drives a status stream
 and a level fault to the safety manager. The chip has one copy. Ports, stream
 rules and record formats are given in the interface specification.
 
-Every figure in this document comes from run release-1.0 (``make signoff``
-at commit 32de1f7, which ended with SIGNOFF PASS) unless another source is
-named with it. The clock arrivals of section 4.2 and the slacks with the
-kit's own cell Liberty in section 2.2 were measured on the final database
-and SPEF of run release-1, in OpenROAD sessions of one corner each. Run
-release-1.0 rebuilt that database identically. The main figures are
-summarized below.
+The block described is release 2.0. Its figures come from run
+release-2.0e (``make signoff`` at commit 3deae70, which ended with SIGNOFF
+PASS) unless another run is named with them. The clock arrivals and port
+slacks of sections 4.2 and 4.3 come from ``scripts/port_timing.py`` on that
+run's hand-off views, in OpenROAD sessions of one corner each. Figures named
+with run release-1.0 or release-1 are release 1.0's, where release 2.0 was
+not measured again. The main figures are summarized below.
 
-.. table:: Summary, run release-1.0
+.. table:: Summary, run release-2.0e
 
    ===============================  ============================================
    Figure                           Value
@@ -31,14 +31,14 @@ summarized below.
    Die                              1587.84 x 2532.60 um
    Clock                            ``clk``, 8.978 ns (111.375 MHz)
    Scan shift clock                 40.0 ns (25 MHz)
-   Standard cells without fill      35,487
+   Standard cells without fill      34,264
    SRAMs                            6 x ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
    Signal routing                   Metal2 to Metal5
    Supply pins                      ``VDD`` and ``VSS`` on TopMetal1
-   Setup slack, slow corner         +0.452 ns (functional mode)
-   Hold slack, worst corner         +0.096 ns (fast corner)
-   Power on the workload            44.7 mW at typical (estimate, section 5.1)
-   Static IR drop                   0.16% on ``VDD``, 0.10% on ``VSS``
+   Setup slack, slow corner         +0.352 ns (functional mode)
+   Hold slack, worst corner         +0.068 ns (fast corner)
+   Power on the workload            31.6 mW at typical (estimate, section 5.1)
+   Static IR drop                   0.11% on ``VDD``, 0.07% on ``VSS``
                                     (estimate, section 5.2)
    DRC and LVS                      Pass, SRAMs as black boxes
    ===============================  ============================================
@@ -248,53 +248,56 @@ tables below.
 ---------
 
 ``clk`` is the only clock. It reaches the registers directly or through one
-of 130 clock gates, and both ports of all six SRAMs without a gate. The SRAM
-clock pins are scheduled 1.0 to 1.4 ns ahead of the registers at slow, to
-cover the SRAM read path and the macros' input hold times. The clock arrivals in the table below are
-midway between the early and late arrival under the 5% derate, which is how
+of 141 clock gates, and both ports of all six SRAMs without a gate. The
+SRAM clock pins are scheduled 1.30 to 1.86 ns ahead
+of the mean register arrival at slow, to cover the SRAM read path and the
+macros' input hold times. The clock arrivals in the table below are midway
+between the early and late arrival under the 5% derate, which is how
 sign-off counts them. The first three rows have the constraints'
 ``sg13g2_buf_4`` driving ``clk``, as sign-off has. The last three have an
 ideal edge at the ``clk`` pin, as the Liberty models do.
 
-.. table:: Clock arrival, run release-1
+.. table:: Clock arrival, run release-2.0e
 
    =======================================  ==================  ==================
    Figure                                   Slow                Fast
    =======================================  ==================  ==================
-   Registers, mean                          2.718 ns            1.190 ns
-   Registers, earliest to latest            2.481 to 2.916 ns   1.078 to 1.271 ns
-   SRAM clock pins                          1.366 to 1.698 ns   0.518 to 0.655 ns
-   Registers, mean, ideal edge at ``clk``   2.378 ns            1.093 ns
-   Registers, ideal edge                    2.142 to 2.554 ns   0.981 to 1.171 ns
-   SRAM clock pins, ideal edge              0.989 to 1.321 ns   0.412 to 0.549 ns
+   Registers, mean                          2.520 ns            1.015 ns
+   Registers, earliest to latest            2.186 to 3.017 ns   0.896 to 1.226 ns
+   SRAM clock pins                          0.660 to 1.220 ns   0.293 to 0.542 ns
+   Registers, mean, ideal edge at ``clk``   2.408 ns            0.973 ns
+   Registers, ideal edge                    2.075 to 2.905 ns   0.853 to 1.184 ns
+   SRAM clock pins, ideal edge              0.548 to 1.108 ns   0.251 to 0.500 ns
    =======================================  ==================  ==================
 
-The means with the driver equal sign-off's own (2.718 ns slow, 1.733 ns
-typical, 1.190 ns fast). The 153 registers on port paths lie within 0.153 ns
-of the mean at slow and 0.083 ns at fast, and the worst register clock slew
-at typical is 69 ps.
+The means with the driver equal sign-off's own (2.520 ns slow,
+1.558 ns typical, 1.015 ns fast). The 153 registers on port paths
+lie within 0.369 ns of the mean at slow and 0.158 ns at fast,
+and the worst register clock slew at typical is 103 ps.
 
 Each Liberty model carries the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``, for an ideal edge at the pin. The
 minimum is the earliest SRAM clock pin and the maximum the latest register
-(0.988 and 2.554 ns at slow, 0.412 and 1.171 ns at fast, in run release-1.0's
-functional models). The ``clk`` pin presents 0.230 pF at slow and 0.198 pF
-at fast, because the pin reaches the root of the block's tree over a long
-wire.
+(0.548 and 2.905 ns at slow, 0.251 and 1.184 ns at
+fast, rising edge, in the functional models). The ``clk`` pin presents
+0.0363 pF of the block's own pins and wire at slow and
+0.0403 pF at fast. The models give 0.0463 and
+0.0503 pF, which include the constraints' 10 fF port load, and
+every other input pin of the models is 10 fF high in the same way.
 
 The chip's clock tree should treat ``clk`` as a sink with its own insertion
-delay equal to the mean register arrival for an ideal edge, 2.378 ns at slow
-and 1.093 ns at fast. The block's registers are then clocked with the chip
-registers of the main pipe and the safety manager, which is what the port
-budgets of section 4.3 assume. A tool that takes the insertion delay from
-``max_clock_tree_path`` balances the latest register instead,
-0.176 ns after the mean at slow and 0.078 ns at fast. The block's registers
-are then clocked that much ahead of the chip's, and the chip must take the
-difference from its side of the input budgets and from the hold margin of
-its registers that capture the block's outputs.
+delay equal to the mean register arrival for an ideal edge, 2.408 ns
+at slow and 0.973 ns at fast. The block's registers are then clocked
+with the chip registers of the main pipe and the safety manager, which is
+what the port budgets of section 4.3 assume. A tool that takes the
+insertion delay from ``max_clock_tree_path`` balances the latest register
+instead, 0.497 ns after the mean at slow and 0.211 ns at fast. The
+block's registers are then clocked that much ahead of the chip's, and the
+chip must take the difference from its side of the input budgets and from
+the hold margin of its registers that capture the block's outputs.
 
 The tree can be balanced exactly at one corner only. For an ideal edge the
-block's mean latency is 2.18 times as long at slow as at fast, while
+block's mean latency is 2.47 times as long at slow as at fast, while
 sign-off found the cells 2.27 times as slow. A chip tree that matches the
 block at one corner will differ from it at the other by however much its own
 delay scales differently, and the chip must count that difference as skew
@@ -331,22 +334,23 @@ not need hold time beyond its own clock arrival matched to that mean. The
 port timing assumes an ``sg13g2_buf_4`` driving every input and 10 fF on
 every port. A weaker driver or a heavier load must be timed by the chip.
 
-The worst slack that sign-off found on each group of port paths is given
-below. ``sts_tready`` has the least margin of any port, so its 4.5 ns budget
-must be met exactly.
+The worst slack on each group of port paths, read from the hand-off views
+by ``scripts/port_timing.py``, is given below. ``sts_tready`` has the least
+setup margin of any port, so its 4.5 ns budget must be met exactly. Its
+worst path ends at the status FIFO's count register.
 
-.. table:: Worst slack on port paths, run release-1.0
+.. table:: Worst slack on port paths, run release-2.0e
 
    ======================================  ==========  ==========  ==========  ==========
    Ports                                   Setup slow  Setup fast  Hold slow   Hold fast
    ======================================  ==========  ==========  ==========  ==========
-   ``raw_*``, ``main_*``                   +3.373 ns   +4.397 ns   +0.330 ns   +0.115 ns
-   ``sts_tready``                          +0.642 ns   +2.808 ns   +0.544 ns   +0.167 ns
-   ``sts_tvalid``, ``sts_tdata``,          +2.297 ns   +3.461 ns   +0.379 ns   +0.124 ns
+   ``raw_*``, ``main_*``                   +3.013 ns   +4.314 ns   +0.298 ns   +0.072 ns
+   ``sts_tready``                          +0.648 ns   +2.775 ns   +0.939 ns   +0.357 ns
+   ``sts_tvalid``, ``sts_tdata``,          +2.899 ns   +3.691 ns   +0.407 ns   +0.128 ns
    ``sts_tlast``
-   ``fault``                               +3.425 ns   +3.917 ns   +0.643 ns   +0.210 ns
-   ``scan_in``, shift mode                 +27.946 ns  +29.018 ns  +0.455 ns   +0.124 ns
-   ``scan_out``, shift mode                +28.230 ns  +29.154 ns  +0.676 ns   +0.232 ns
+   ``fault``                               +3.382 ns   +3.902 ns   +0.663 ns   +0.216 ns
+   ``scan_in``, shift mode                 +28.066 ns  +29.078 ns  +0.304 ns   +0.068 ns
+   ``scan_out``, shift mode                +28.143 ns  +29.091 ns  +0.586 ns   +0.190 ns
    ======================================  ==========  ==========  ==========  ==========
 
 4.4 Reset
@@ -362,8 +366,8 @@ ordinary one, are given in the interface specification, section 10.
 
 ``rst_n`` has no clock relation, so it carries no port budget. Its delay
 inside the block is bounded to one period by ``set_max_delay`` without clock
-latency, and it has no hold check. Run release-1.0 met that bound with
-+5.700 ns to spare at slow in the functional mode. With ``test_mode`` high
+latency, and it has no hold check. Run release-2.0e met that bound with
++5.911 ns to spare at slow in the functional mode. With ``test_mode`` high
 the synchronizer is bypassed and ``rst_n`` reaches every register's reset
 directly (section 6).
 
@@ -372,26 +376,20 @@ directly (section 6).
 
 Sign-off found the worst slack below in each mode and corner.
 
-.. table:: Worst slack, run release-1.0
+.. table:: Worst slack, run release-2.0e
 
    =======  ===================  ==========  ==========
    Mode     Corner               Setup       Hold
    =======  ===================  ==========  ==========
-   func     slow                 +0.452 ns   +0.102 ns
-   func     typical              +2.032 ns   +0.135 ns
-   func     fast                 +2.808 ns   +0.096 ns
-   shift    slow                 +27.946 ns  +0.102 ns
-   shift    typical              +28.638 ns  +0.134 ns
-   shift    fast                 +29.018 ns  +0.096 ns
+   func     slow                 +0.352 ns   +0.278 ns
+   func     typical              +2.012 ns   +0.149 ns
+   func     fast                 +2.775 ns   +0.068 ns
+   shift    slow                 +28.065 ns  +0.278 ns
+   shift    typical              +28.726 ns  +0.149 ns
+   shift    fast                 +29.078 ns  +0.068 ns
    =======  ===================  ==========  ==========
 
-The worst hold at slow and typical is a write-data path into an SRAM
-(``g_slot[3]``, ``A_DIN[7]``) and rests on the macro's hold time (est.). The
-SRAM read path from ``B_DOUT`` to its read register has +1.237 ns of setup
-slack at slow (est.). The stall-enable network has +0.888 ns of setup slack
-at slow from the beat registers and the advance nets to any endpoint,
-+2.844 ns to the clock-gate and SRAM read enables, and +0.316 ns of hold at
-fast.
+The worst setup path at slow runs from ``balanced[43]_reg/Q`` to ``u_tone_curve.lower_knot[3][5]_reg/D``, and the worst hold at fast from ``scan_in[1]`` to ``u_tile_accum.g_set[22].value[28]_reg/SCD``. The stall-enable network has +0.388 ns of setup slack at slow from the beat registers and the advance nets to any endpoint, +0.388 ns to the clock-gate and SRAM read enables, and +0.116 ns of hold at fast (``scripts/enable_slack.py``).
 
 5 Power and fill
 ================
@@ -406,18 +404,20 @@ simulation without cell delays, so glitch power is left out, and the SRAMs'
 share comes from the macro's Liberty model. The figures are therefore
 estimates.
 
-.. table:: Power on the workload, typical corner, run release-1.0 (estimates)
+.. table:: Power on the workload, typical corner, run release-2.0e (estimates)
 
    ==========================  ==========
    Component                   Power
    ==========================  ==========
-   Clock network               17.99 mW
-   Registers                   11.78 mW
+   Clock network               5.50 mW
+   Registers                   11.14 mW
    Combinational logic         7.77 mW
    SRAMs                       7.19 mW
-   Total                       44.72 mW
-   Of which leakage            0.014 mW
+   Total                       31.59 mW
+   Of which leakage            0.012 mW
    ==========================  ==========
+
+Release 1.1 drew 44.76 mW on the same workload, 18.00 mW of it in the clock network (run release-1.1b). The block's own clock tree and the gating of registers that hold while their clock runs (section 10) account for the difference.
 
 5.2 Static IR drop
 ------------------
@@ -429,13 +429,13 @@ TopMetal1 stripes. The assumed straps are horizontal, one of each rail every
 y = 150 k um. That gives 340 feed points on ``VDD`` and 336 on ``VSS``, held
 at the ideal supply. The results are given below.
 
-.. table:: Static IR drop, run release-1.0 (estimates)
+.. table:: Static IR drop, run release-2.0e (estimates)
 
    =====  =======  =======  ======================================
    Rail   Drop     Limit    Worst point
    =====  =======  =======  ======================================
-   VDD    0.16%    3%       1.95 mV, at x 881.04, y 1080.57 um
-   VSS    0.10%    3%       1.26 mV, at x 881.04, y 1077.69 um
+   VDD    0.11%    3%       1.28 mV, at x 884.12, y 1149.57 um
+   VSS    0.07%    3%       0.82 mV, at x 884.12, y 1152.60 um
    =====  =======  =======  ======================================
 
 The specification's limit of 3% on each rail is the block's share of the
@@ -455,8 +455,8 @@ block on every layer.
 The block's extraction has no fill in it, so its timing contains no coupling
 to fill. Its timing counts coupling capacitance to ground, and no crosstalk
 analysis was run. Fill added over the block raises wire
-capacitance against the slacks of section 4, of which +0.452 ns of setup at
-slow and +0.642 ns on ``sts_tready`` are the smallest. The block must be
+capacitance against the slacks of section 4, of which +0.352 ns of setup at
+slow and +0.648 ns on ``sts_tready`` are the smallest. The block must be
 extracted with the chip's fill and timed again.
 
 6 Test
@@ -467,14 +467,13 @@ The block has full scan with eight chains, from ``scan_in[i]`` to
 north edge, and their lengths are given below. The two flops of the reset
 synchronizer and the six SRAMs are not scanned.
 
-.. table:: Scan chains, run release-1.0
+.. table:: Scan chains, run release-2.0e
 
    ========  ===========
    Chains    Scan flops
    ========  ===========
-   0 to 6    671 each
-   7         668
-   Total     5,365
+   0 to 7    671 each
+   Total     5,368
    ========  ===========
 
 Shift is timed at 25 MHz (40 ns), so one load of the longest chain takes
@@ -501,7 +500,7 @@ The testbench's test_mode run shows the bypass at the ports: with
 taken (test plan, section 5).
 
 A shift simulation flushed every chain of the final database in run
-release-1.0. No test patterns were generated. Equivalence was proven with
+release-2.0e. No test patterns were generated. Equivalence was proven with
 ``scan_en`` and ``test_mode`` low only.
 
 In functional use ``scan_en`` and ``test_mode`` must be held low, and
@@ -598,11 +597,36 @@ The three new flops lengthen scan chains 1, 2 and 3 to 672 flops each
 (5,368 scan flops in all). The scan flush passes on the ECO database with
 those lengths.
 
-The head of the repository is release 2.0, which is not signed off. It has
-release 1.1's function folded into its RTL and no ECO level, and it builds
-its views with ``make views`` in ``build/flow/views/``, with the files,
-names and checks of section 2. Release 2.0's own figures of power, clock
-insertion and port timing have not been measured yet. When release 2.0 is
-signed off, they will replace the release 1.1 figures of this section and
-the figures of sections 4.2, 4.3 and 5.1. Until then release 1.1 is the
-signed-off release, and its views are the ones to integrate.
+10 Release 2.0
+==============
+
+Release 2.0 is a base-layer re-spin of release 1.1. Its function, ports,
+pin order, outline, supply pins and SRAM placement are release 1.1's, and
+its views have the files, names and checks of section 2, built by
+``make views`` in ``build/flow/views/`` at commit 3deae70. Only the clock
+network changed for the integrator: the block's own clock tree and eleven
+new clock gates give a different insertion delay (section 4.2) and less
+power (section 5.1). The figures below set release 2.0 beside release 1.1.
+
+.. table:: Release 2.0 against release 1.1
+
+   ================================  ======================  ======================
+   Figure                            Release 1.1             Release 2.0
+   ================================  ======================  ======================
+   Setup, func, slow corner          +0.474 ns               +0.352 ns
+   Hold, worst corner                +0.098 ns (fast)        +0.068 ns (fast)
+   Setup, shift, slow corner         +27.945 ns              +28.065 ns
+   Register arrival, mean, slow      2.720 ns                2.520 ns
+   Standard cells without fill       35,526                  34,264
+   Clock gates                       130                     141
+   Scan flops                        5,368                   5,368
+   Power on the workload             44.8 mW                 31.6 mW
+   Clock network power               18.0 mW                 5.5 mW
+   Static IR drop, worst rail        0.16%                   0.11%
+   Sign-off                          SIGNOFF PASS            SIGNOFF PASS
+                                     (release-1.1b)          (release-2.0e)
+   ================================  ======================  ======================
+
+A chip that was balanced to release 1.1's clock arrival must take release
+2.0's from section 4.2. Release 1.1's views are rebuilt from commit
+d1e18b6 as given in section 9.

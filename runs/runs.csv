@@ -78,3 +78,11 @@ release-2.0a,cts,24,0.308,0.000,0.091,n/a,n/a,34081,56.20,c8de49f
 release-2.0a,groute,24,-0.046,-0.076,0.082,0,n/a,34355,56.26,c8de49f
 release-2.0a,droute,24,0.268,0.000,0.074,n/a,0,34383,56.26,c8de49f
 release-2.0a,final,24,0.414,0.000,0.047,n/a,n/a,34383,56.26,c8de49f
+release-2.0c,place,24,0.084,0.000,n/a,n/a,n/a,31011,54.78,ec361ed
+release-2.0c,cts,24,0.226,0.000,0.090,n/a,n/a,33845,56.06,ec361ed
+release-2.0c,groute,24,-0.112,-0.332,0.086,0,n/a,34117,56.12,ec361ed
+release-2.0c,droute,24,0.103,0.000,0.066,n/a,0,34147,56.12,ec361ed
+release-2.0c,eco-1,24,0.352,0.000,0.094,n/a,0,34264,56.17,ec361ed
+release-2.0c,final,24,0.352,0.000,0.068,n/a,n/a,34264,56.17,ec361ed
+release-2.0e,eco-2,24,0.352,0.000,0.094,n/a,0,34264,56.17,3deae70
+release-2.0e,final,24,0.352,0.000,0.068,n/a,n/a,34264,56.17,3deae70

@@ -1,19 +1,19 @@
 name,figure,value
 velvetleaf_lsc,bench_gross_latency_cycles,3
 velvetleaf_lsc,bench_line_cycles,960
-velvetleaf_lsc,cell_area_um2,624801
-velvetleaf_lsc,core_area_um2,3.92762e+06
-velvetleaf_lsc,die_area_um2,4.01415e+06
-velvetleaf_lsc,excepted_endpoints,4480
+velvetleaf_lsc,cell_area_um2,625039
+velvetleaf_lsc,core_area_um2,3.93475e+06
+velvetleaf_lsc,die_area_um2,4.02136e+06
+velvetleaf_lsc,excepted_endpoints,4472
 velvetleaf_lsc,exceptions,6
-velvetleaf_lsc,hold_slack_ns,0.046638
+velvetleaf_lsc,hold_slack_ns,0.06805
 velvetleaf_lsc,max_delays_ns,48.978
 velvetleaf_lsc,period_ns,8.978
-velvetleaf_lsc,power_mw,32.7215
-velvetleaf_lsc,setup_slack_ns,0.413512
-velvetleaf_lsc,synth_cells,28578
-velvetleaf_lsc,timed_endpoints,26962
-velvetleaf_lsc,wire_length_um,2.42998e+06
+velvetleaf_lsc,power_mw,31.5942
+velvetleaf_lsc,setup_slack_ns,0.351704
+velvetleaf_lsc,synth_cells,28424
+velvetleaf_lsc,timed_endpoints,26980
+velvetleaf_lsc,wire_length_um,2.45755e+06
 velvetleaf_lsc_eco1,bench_gross_latency_cycles,3
 velvetleaf_lsc_eco1,bench_line_cycles,960
 velvetleaf_lsc_eco1,cell_area_um2,692342

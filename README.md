@@ -13,7 +13,7 @@ protocol errors. Six 1024x32 two-port SRAMs hold the raw lines.
 
 *Routed layout, routing usage shown: SRAMs in an L along the south and east
 edges, logic in the west, tap pins on the west edge. The picture was made
-from run release-2.0a's routed database (commit c8de49f).*
+from run release-2.0e's routed database (commit 3deae70).*
 
 ## Releases
 
@@ -24,17 +24,22 @@ that signed it off. The repository keeps no tags.
 |---|---|---|---|---|
 | 1.0 | 32de1f7 | The block as specified | release-1.0 | SIGNOFF PASS, `make release` passed |
 | 1.1 | d1e18b6 | Frame cause bits (interface specification, section 7.3), an all-layer functional ECO on release 1.0's final database, as level `velvetleaf_lsc_eco1` | release-1.1b | SIGNOFF PASS on both levels, `make release` passed |
-| 2.0 | this head | Release 1.1's function folded into the RTL, base layers re-spun on the same outline, pins, macro placement and limits, clock network rebuilt for power | release-2.0a (commit c8de49f) | In work: SIGNOFF PASS with both power goals, but the outline differs from release 1.1's and register gating is still to come |
+| 2.0 | 3deae70 | Release 1.1's function folded into the RTL, base layers re-spun on the same outline, pins, macro placement and limits, clock network rebuilt and registers gated for power | release-2.0e | SIGNOFF PASS with both power goals, release run passed |
 
-Release 1.1 is the signed-off release. The head is release 2.0 in work and
-is not signed off as a release: run release-2.0a gave SIGNOFF PASS on commit
-c8de49f, but its outline is one row shorter than the frozen one (below), and
-the gating of registers that hold while their clock runs is not done.
+Release 2.0 is the signed-off release: run release-2.0e built commit
+3deae70 with `make signoff THREADS=7` in a fresh clone with an empty build
+folder and gave SIGNOFF PASS, and the release run (`signoff run --release`,
+the command of `make release`) passed on the same build. It was run
+directly, because a stray make at another thread count had changed the
+flow's stamps during the run (record "Release 2.0: outline, register gating
+and sign-off", section 5).
+The commits after 3deae70 change only records and documents.
 
-Each earlier release is rebuilt from its own commit in an empty checkout,
-with the specification's locked limits in place for the lock check. Release
-1.0's `make signoff` builds its one level; release 1.1's builds release 1.0
-and then its ECO level on release 1.0's final database, and signs off both.
+Each release is rebuilt from its own commit in an empty checkout, with the
+specification's locked limits in place for the lock check. Release 1.0's
+and release 2.0's `make signoff` build their one level; release 1.1's builds
+release 1.0 and then its ECO level on release 1.0's final database, and
+signs off both.
 
 ```
 git clone REPOSITORY lsc-1.0 && cd lsc-1.0 && git checkout 32de1f7
@@ -42,125 +47,109 @@ make signoff THREADS=7 && make release THREADS=7
 
 git clone REPOSITORY lsc-1.1 && cd lsc-1.1 && git checkout d1e18b6
 make signoff THREADS=7 && make release THREADS=7
+
+git clone REPOSITORY lsc-2.0 && cd lsc-2.0 && git checkout 3deae70
+make signoff THREADS=7 && make release THREADS=7
 ```
 
 Run release-1.1b took 165 minutes for release 1.1's `make signoff` and 17
 for `make release`, and came out identical to the first release 1.1 run
 through GDS and every view (records "Release 1.0: stand-alone hand-off
 views and release", "Release 1.1: functional ECO on release 1.0" and
-"Release 1.1: bench at every tile column, tag faults").
+"Release 1.1: bench at every tile column, tag faults"). Run release-2.0e
+took 198 minutes for `make signoff`, with the stray stages and a first release run beside it, and 19 minutes for the release run.
 
 ## Release 2.0
 
 Release 2.0 keeps release 1.1's function and recovers power in the clock
-network. On release 1.1's workload the clock network takes 18.0 of 44.8 mW
+network. On release 1.1's workload the clock network took 18.0 of 44.8 mW
 (run release-1.1b). The project's own goals in `signoff/velvetleaf_lsc.toml`
 are `power_mw` at most 38.0 and `clock_power_mw` at most 12.0 on the same
-workload, with every limit of the specification held.
+workload, with every limit of the specification held. Release 2.0 draws
+31.594 mW, 5.504 mW of it in the clock network (run release-2.0e).
 
-Commit fbf86d8 folds release 1.1 into the base. `rtl/` and `model/` equal
-release 1.1's patched copies byte for byte (`cmp` against commit d1e18b6
-with its patches applied), `tb/` is release 1.1's bench reading
+Commit fbf86d8 folds release 1.1 into the base. `rtl/` and `model/` then
+equalled release 1.1's patched copies byte for byte (`cmp` against commit
+d1e18b6 with its patches applied), `tb/` is release 1.1's bench reading
 `tests/cases/vectors`, which the folded model regenerates equal to release
 1.1's vectors, and `design.json` gives the bench the block's
 `TILES_PER_ROW` of 24 as a define. The ECO level and its stages left the
-head. The vector generator's header line still names release 1.1's model
-patch, because `model/` is that patched copy byte for byte. Run fold-a
-(`signoff run --only lock,design,bench,coverage,mutants` on commit fbf86d8)
-gave the figures of release 1.1's run geometry-b: bench 15 of 15 items
-(twelve runs), lines 551 of 551, branches 198 of 199, mutants 30 of 30 and
-control mutants 20 of 20.
+head. Run fold-a (`signoff run --only lock,design,bench,coverage,mutants`
+on commit fbf86d8) gave the figures of release 1.1's run geometry-b: bench
+15 of 15 items (twelve runs), lines 551 of 551, branches 198 of 199,
+mutants 30 of 30 and control mutants 20 of 20.
 
 Run power-1.1 split release 1.1's power by cause on its rebuilt signed-off
 database (record "Release 1.1: where the clock power goes",
 `scripts/clock_power.py`). The tree builder had chosen `sg13g2_buf_16` for
-1,688 of the tree's 1,851 buffers, and the tree above the leaves and inside
-each gate's sub-tree held most of the rest. Registers that hold while their
-clock runs draw about 2.4 mW at their clock pins, of which about 0.67 mW
-can be recovered by gates on the RTL's existing load enables.
+1,688 of the tree's 1,851 buffers, and registers that hold while their
+clock runs drew about 2.4 mW at their clock pins.
 
-Commits ea2d74f and c8de49f replace the tree builder with the flow's own
-(`flow/clock_tree.tcl`, design plan, section 5.1): leaves of
-`sg13g2_buf_4` with at most eight registers, a middle level, each clock gate
-moved among its sinks with a buffer beside it, an H-tree of depth 3 above
-the gates, repeaters every 440 um and one SRAM clock trunk. Nine trees were
-judged at the clock-tree and global-route stages on the workload
-(`scripts/stage_power.py`, estimated wires; record "Release 2.0: a clock
-tree for power"): release 1.1's tree read 44.71 mW with 17.75 mW in the
-clock network on the folded head, the chosen tree 32.81 and 5.95 mW.
+The flow builds its own clock tree (`flow/clock_tree.tcl`, design plan,
+section 5.1): leaves of `sg13g2_buf_4` with at most eight registers, a
+middle level, each clock gate moved among its sinks with a buffer beside
+it, an H-tree of depth 3 above the gates, repeaters every 440 um and one
+SRAM clock trunk (record "Release 2.0: a clock tree for power", runs tree-0
+to tree-9 and release-2.0a). 142 of the 149 registers that the baseline
+found clocked while they hold on a rare load enable moved behind eleven new
+clock gates on those enables (design plan, section 5.2, run gate-a: bench
+15 of 15, lines 558 of 558, branches 198 of 198, mutants 30 of 30 and 20 of
+20). The floorplan holds release 1.0's outline (`CORE_WIDTH`,
+`CORE_HEIGHT`). The ECO stage routes again any net whose extraction does
+not reach all of its pins, which run release-2.0c had failed sign-off's
+parasitics check on (record "Release 2.0: outline, register gating and
+sign-off").
 
-Run release-2.0a built commit c8de49f with `make signoff THREADS=7` in a
-fresh clone with an empty build folder, in 164 minutes, and ended with
-SIGNOFF PASS for `velvetleaf_lsc` (29 checks passed, DRC with the kit's
-extra rules among them; not applicable: frozen, rebuilt, levels, faults,
-record), both power goals among the goals, and the project's scripts
-passed (scan flush through all eight chains, four-state check on both
-netlists, enable slack, floorplan check). Its figures beside release 1.1's
-are in the table below and in the record's section 5. The commits after
-c8de49f change only records, documents, `signoff/pending` and scripts that
-no stage or check of the run reads. `make release` on the same build ended with SIGNOFF PASS
-as well (30 checks passed, the record check among them).
+Run release-2.0e ended with SIGNOFF PASS for `velvetleaf_lsc` (29
+checks passed, DRC with the kit's extra rules among them; not applicable:
+frozen, rebuilt, levels, faults, record), both power goals among the goals,
+and the project's scripts passed (scan flush through all eight chains,
+four-state check on both netlists, enable slack, floorplan check, port
+timing). Its figures beside release 1.1's are below.
 
-| Figure | Release 1.1 (run release-1.1b) | Run release-2.0a |
+| Figure | Release 1.1 (run release-1.1b) | Release 2.0 (run release-2.0e) |
 |---|---|---|
-| Power on the workload (goal at most 38.0 mW) | 44.758 mW | 32.721 mW |
-| Clock network (goal at most 12.0 mW) | 18.004 mW | 6.045 mW |
-| Setup, func, slow | +0.474 ns | +0.414 ns |
-| Hold, func, fast / slow | +0.098 / +0.102 ns | +0.047 / +0.197 ns |
-| Register insertion, mean at slow | 2.720 ns | 2.686 ns |
-| Clock-pin slew at typical, worst (limit 150 ps) | 69 ps | 106 ps |
-| Port registers from the mean, slow (limit 0.5 ns) | | 0.289 ns |
+| Power on the workload (goal at most 38.0 mW) | 44.758 mW | 31.594 mW |
+| Clock network (goal at most 12.0 mW) | 18.004 mW | 5.504 mW |
+| Registers / logic / SRAMs | 11.793 / 7.775 / 7.186 mW | 11.136 / 7.769 / 7.186 mW |
+| Setup, func, slow | +0.474 ns | +0.352 ns |
+| Hold, func, fast / slow | +0.098 / +0.102 ns | +0.068 / +0.278 ns |
+| Register insertion, mean at slow | 2.720 ns | 2.520 ns |
+| Clock-pin slew at typical, worst (limit 150 ps) | 69 ps | 103 ps |
+| Port registers from the mean, slow (limit 0.5 ns) | not recorded | 0.369 ns |
+| Clock gates | 130 | 141 |
+| Cells without fill | 35,526 | 34,264 |
+| Cell area | 692,342 um2 | 625,039 um2 |
 | Static IR drop, worst rail | 0.16% | 0.11% |
-| Cell area | 692,342 um2 | 624,801 um2 |
-
-The floorplan stage derives the core from the synthesized cell area, which
-the fold made slightly smaller, so run release-2.0a's core is 1567.20 x
-2506.14 um against the frozen 1567.68 x 2509.92 um. The die-area goal
-passes, but the plan keeps the outline, pins and macro placement of release
-1.1. The item stands in `signoff/pending` under the project's key
-`outline`.
 
 ## Targets and results
 
-The figures below are release 1.0's, from run release-1.0 (commit 32de1f7),
-the whole `signoff` run in it unless the last column names another run. Run
-release-1.1b (commit d1e18b6) rebuilt release 1.0 identical through GDS and
-gave the same sign-off figures. Release 1.1's ECO level differs in the rows
-of the table after this one. Release 2.0 has no figures yet.
+The figures below are release 2.0's, from run release-2.0e (commit
+3deae70), beside release 1.1's from run release-1.1b (commit d1e18b6). Where
+release 1.1's records give no figure of their own, the release 1.1 column
+gives release 1.0's (run release-1.0), marked (1.0): release 1.1's ECO
+changed 41 cells and rerouted 157 nets of release 1.0.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 | Release 2.0 |
 |---|---|---|---|
-| Clock, setup at slow 1.08 V 125 C | 8.978 ns, 270 ps uncertainty, 5% OCV, extracted | WNS +0.452 ns (func), +27.946 ns (shift) | release-1.0 |
-| Hold at slow and fast corners | 50 ps uncertainty | WNS +0.102 ns slow, +0.135 ns typical, +0.096 ns fast (func); +0.102, +0.134, +0.096 ns (shift) | release-1.0 |
-| Modes | functional, scan shift at 25 MHz | both timed at all three corners, slack passes | release-1.0 |
-| Tap input delay | 3.6 ns | constrained, worst tap slack +3.373 ns setup (slow), +0.115 ns hold (fast) | release-1.0 |
-| Status and fault output delay | 4.5 ns | constrained, worst status output slack +2.297 ns setup (slow), +0.124 ns hold (fast) | release-1.0 |
-| Throughput | 960 cycles for a 1920-pixel line | 960 | release-1.0, bench workload |
-| Gross fault latency | at most 12 cycles | 3 cycles | release-1.0, bench errors |
-| Stall enable slack | reported on its own | setup +0.888 ns from beat and advance nets, +2.844 ns at the gate and read enables (slow); hold +0.316 ns (fast) | release-1.0, `enable_slack.py` |
-| Stall result | no fault on a clean stream with random stalls, RTL and netlist | passes on RTL and on the synthesized and final netlists (runs stalls, seeds 1 and 2, four starts each) | release-1.0, bench and gatesim |
-| Outline | 1.6:1, long edge west, 52% start | die 1587.84 x 2532.60 um (4,021,364 um2, goal at most 4,021,364), core 1567.68 x 2509.92 um, aspect 1.601, 51.95% | release-1.0 |
-| Size | about 31,000 cells, six SRAMs | 31,331 placed before the clock tree at `TILES_PER_ROW` = 24; 35,487 routed without fill | release-1.0 |
-| Scan and clock gating | full scan, clock gating | 8 chains, 5,365 flops, flush passes; 130 clock gates | release-1.0, `scan_flush.py` |
-| Signal layers | Metal1 to Metal5 | routing check passes, no overflow, 0 router violations | release-1.0 |
-| Power grid | Metal5 and TopMetal1 | grid check passes | release-1.0 |
-| Static IR drop | at most 3% per rail | 0.16% VDD (1.95 mV), 0.10% VSS | release-1.0 |
-| Power | reported | 44.7 mW on the workload | release-1.0 |
-| DRC and LVS | kit's decks, no waiver | DRC (main and extra rules) and LVS pass; density rules not run | release-1.0 |
-| Hand-off views | stand alone | each mode and corner read back from netlist, SPEF and hand-off SDC alone, slack within 4 ps of the flow's; abstract check passes | release-1.0, `make views` |
-| Repeatability | (project goal) | release-1.0 identical to release-1 and pre-1.0 through GDS, and to pre-1.0 in every view but one reworded header line of the SDC files | release-1.0, `compare_builds.py` |
-
-Release 1.1's level `velvetleaf_lsc_eco1` (runs eco1-a and release-1.1b)
-differs from release 1.0 in the figures below.
-
-| Figure | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Setup, func, slow / typical / fast | +0.452 / +2.032 / +2.808 ns | +0.474 / +2.024 / +2.804 ns |
-| Hold, func, slow / typical / fast | +0.102 / +0.135 / +0.096 ns | +0.102 / +0.134 / +0.098 ns |
-| Cells without fill | 35,487 | 35,526 |
-| Power on the workload | 44.7 mW | 44.8 mW |
-| Cells added / removed / resized by the ECO | | 41 / 3 / 13 |
-| Nets rerouted by the ECO | | 157 |
+| Clock, setup at slow 1.08 V 125 C | 8.978 ns, 270 ps uncertainty, 5% OCV, extracted | WNS +0.474 ns (func), +27.945 ns (shift) | WNS +0.352 ns (func), +28.065 ns (shift) |
+| Hold at slow and fast corners | 50 ps uncertainty | WNS +0.102 ns slow, +0.134 ns typical, +0.098 ns fast (func) | WNS +0.278 ns slow, +0.149 ns typical, +0.068 ns fast (func); +0.278, +0.149, +0.068 ns (shift) |
+| Modes | functional, scan shift at 25 MHz | both timed at all three corners, slack passes | both timed at all three corners, slack passes |
+| Tap input delay | 3.6 ns | worst tap slack +3.373 ns setup (slow), +0.115 ns hold (fast) (1.0) | worst tap slack +3.013 ns setup (slow), +0.072 ns hold (fast) |
+| Status and fault output delay | 4.5 ns | worst status output slack +2.297 ns setup (slow), +0.124 ns hold (fast) (1.0) | worst status output slack +2.899 ns setup (slow), +0.128 ns hold (fast) |
+| Throughput | 960 cycles for a 1920-pixel line | 960 | 960, bench workload |
+| Gross fault latency | at most 12 cycles | 3 cycles | 3 cycles, bench errors |
+| Stall enable slack | reported on its own | setup +0.888 ns from beat and advance nets, +2.844 ns at the gate and read enables (slow); hold +0.316 ns (fast) (1.0) | setup +0.388 ns from beat and advance nets, +0.388 ns at the gate and read enables (slow); hold +0.116 ns (fast), `enable_slack.py` |
+| Stall result | no fault on a clean stream with random stalls, RTL and netlist | passes on RTL and on the synthesized and final netlists | passes on RTL and on the synthesized and final netlists (runs stalls, seeds 1 and 2, four starts each, bench and gatesim) |
+| Outline | 1.6:1, long edge west, 52% start | die 1587.84 x 2532.60 um, core 1567.68 x 2509.92 um, aspect 1.601, 51.95% | die 1587.84 x 2532.60 um, core 1567.68 x 2509.92 um, aspect 1.601, 51.90% at the floorplan |
+| Size | about 31,000 cells, six SRAMs | 35,526 routed without fill | 31,011 placed before the clock tree at `TILES_PER_ROW` = 24; 34,264 routed without fill |
+| Scan and clock gating | full scan, clock gating | 8 chains, 5,368 flops, flush passes; 130 clock gates | 8 chains, 5,368 flops, flush passes; 141 clock gates |
+| Signal layers | Metal1 to Metal5 | routing check passes | routing check passes, no overflow, 0 router violations |
+| Power grid | Metal5 and TopMetal1 | grid check passes | grid check passes |
+| Static IR drop | at most 3% per rail | 0.16% VDD (1.95 mV), 0.10% VSS (1.0) | 0.11% VDD (1.28 mV), 0.07% VSS |
+| Power | reported | 44.8 mW on the workload | 31.594 mW on the workload |
+| DRC and LVS | kit's decks, no waiver | DRC (main and extra rules) and LVS pass; density rules not run | DRC (main and extra rules) and LVS pass; density rules not run |
+| Hand-off views | stand alone | each mode and corner read back from netlist, SPEF and hand-off SDC alone (1.0) | each mode and corner read back from netlist, SPEF and hand-off SDC alone, slack within 5 ps of the flow's; abstract check passes (`make views`) |
 
 The stall result: with random stalls on the raw tap, the main tap, both, and
 a random `sts_tready`, `fault` stays low and every tile count is zero on the
@@ -168,51 +157,47 @@ clean frames, on the RTL and on both netlists (test plan, section 3).
 
 ## Status
 
-Release 1.1 is signed off: run release-1.1b (commit d1e18b6) gave SIGNOFF
-PASS for `velvetleaf_lsc` and `velvetleaf_lsc_eco1` with `make signoff` from
-a fresh clone, the project's scripts passed on both final databases, and
-`make release` passed on both levels on the same build. Release 1.0 is
-signed off by run release-1.0. The head, release 2.0, is not signed off.
+Release 2.0 is signed off: run release-2.0e (commit 3deae70) gave SIGNOFF
+PASS for `velvetleaf_lsc` with both power goals, with `make signoff` from a
+fresh clone, the project's scripts passed on its final database, and the
+release run passed on the same build. Releases 1.0 and 1.1 are signed off by
+runs release-1.0 and release-1.1b.
 
 Closed for release 2.0: the fold of release 1.1 into the RTL, model, bench
 and vectors (run fold-a), the tag fault-injection run on `rtl/`, the
-baseline split of release 1.1's power (run power-1.1), the clock tree and
-both power goals (run release-2.0a), and the review rows R2-1 to R2-7 as
-far as the record and the run cover them (doc/design_review.rst).
+baseline split of release 1.1's power (run power-1.1), the clock tree (runs
+tree-0 to tree-9, release-2.0a), the outline held at release 1.0's, the
+gating of 142 registers (run gate-a), both power goals, the port timing and
+clock insertion of the integration notes, and the review rows R2-1 to R2-7
+(doc/design_review.rst).
 
 Closed in release 1.1 and carried into the head: the specification
 (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst),
 the reference model and its tests, the testbench (twelve runs holding
-nineteen tests, 551 of 551 lines and 198 of 199 branches, all 30 and all 20
-mutants caught), the constraints of both modes, the flow from synthesis
+nineteen tests), the constraints of both modes, the flow from synthesis
 through scan, power grid, placement, clock tree, routing and the ECO rounds
 to GDS, the stand-alone hand-off views and their checks, and the
 integration notes.
 
-Open for release 2.0:
+Open and not checked:
 
-* The outline: the floorplan stage must take release 1.1's frozen outline
-  instead of deriving it, and the block must be built again
-  (`signoff/pending`, key `outline`).
-* Register gating: the baseline lists 149 registers whose existing load
-  enables are true in at most 2% of the cycles while their clock runs,
-  about 0.67 mW by estimate (record "Release 1.1: where the clock power
-  goes", section 10). No RTL has changed yet. The tree alone already meets
-  both goals.
-* The final `make signoff` and `make release` of release 2.0 after the
-  outline and gating, and the integration notes' power, clock
-  insertion and port timing for release 2.0, which wait for the final
-  build. The tree leaves a register arrival spread of 0.64 ns at slow after
-  the clock-tree stage to hold repair, and hold at fast is +0.047 ns.
-
-Open and not checked, carried from release 1.1:
-
-* Two mutants from extra draws (seeds 2 and 3) survive the bench: SRAM slot
-  3's write register stuck at 1 (no port-level difference found, no proof
-  run) and the read side's `active` flag without reset (the bank copy sets
-  it again before any read can issue; a copy of the RTL without the reset
-  passed every run). Sign-off's own draw catches 30 of 30 and 20 of 20 (test
-  plan, section 7).
+* Seven of the baseline's 149 gating candidates stay on their clocks, single
+  flops worth about 3 uW each (design plan, section 5.2).
+* The Liberty timing models give each input pin 10 fF more than the block's
+  own pins and wire (`clk`: 0.0463 pF against 0.0363 pF at
+  slow, `scripts/port_timing.py`), the constraints' port load. Setting the
+  input load to zero before `write_timing_model` did not change the figure
+  (tried on run release-2.0a's database), and the cause was not found. The
+  chip's timing of the block's inputs is pessimistic by that load.
+* The tree leaves the spread of register arrival (about 0.64 ns at slow at
+  the clock-tree stage) to hold repair, which adds about 1,000 hold
+  buffers, as release 1.1's tree did.
+* Two mutants from extra draws (seeds 2 and 3) survived release 1.1's bench:
+  SRAM slot 3's write register stuck at 1 (no port-level difference found,
+  no proof run) and the read side's `active` flag without reset (the bank
+  copy sets it again before any read can issue). They were not drawn again
+  on the gated RTL. Sign-off's own draw catches 30 of 30 and 20 of 20 (run
+  release-2.0e, test plan, section 7).
 * No test reaches the collision row of a cause raised in the cycle of a
   frame record's push (test plan, section 7).
 * The fault-injection run flips word 16 of a line in one geometry only.
@@ -220,7 +205,7 @@ Open and not checked, carried from release 1.1:
   generated (test plan, sections 5 and 7). The bench's `TILES_PER_ROW`
   define is a second copy of the RTL parameter, which only the back-pressure
   run's FIFO-depth check ties to it.
-* After routing, the flow counts two nets at nine loads against Liberty's
+* After routing, the flow counts a few nets at nine loads against Liberty's
   fanout limit of 8, from antenna diodes. Sign-off counts the diodes as
   capacitance and not as fanout, and its electrical check passes.
 * The limits' planned size is 62,000 cells, twice the requirements' figure
@@ -239,16 +224,16 @@ Open and not checked, carried from release 1.1:
   kit's own standard-cell Liberty is revision 0.1.4. Timed with it on
   release-1's final database, functional setup at slow is +0.189 ns and hold
   +0.055 ns (slow) and +0.061 ns (fast) (integration notes, section 2.2).
-  Sign-off did not run with 0.1.4.
-* Notes that sign-off printed in runs release-1.0 and release-1.1b:
-  equivalence and the rtl check compare the netlists with `scan_en` and
-  `test_mode` low only, and leave the `scan_out` pins out. The rtl check
-  rests the tone curve's products on random cycles instead of a proof. The
-  crossing check does not search the shift mode. Power comes from a run
-  without cell delays, so glitch power is left out. The extraction rules are
-  nominal, and the slow and fast corners scale their capacitance by 1.12 and
-  0.88. The router's checker skips some LEF58_ENCLOSURE rules of the LEF.
-  Antenna diodes count as capacitance and not as fanout.
+  Neither sign-off nor the project ran 0.1.4 on release 2.0.
+* Notes that sign-off printed: equivalence and the rtl check compare the
+  netlists with `scan_en` and `test_mode` low only, and leave the
+  `scan_out` pins out. The rtl check rests the tone curve's products on
+  random cycles instead of a proof. The crossing check does not search the
+  shift mode. Power comes from a run without cell delays, so glitch power is
+  left out. The extraction rules are nominal, and the slow and fast corners
+  scale their capacitance by 1.12 and 0.88. The router's checker skips some
+  LEF58_ENCLOSURE rules of the LEF. Antenna diodes count as capacitance and
+  not as fanout.
 
 ## RTL freeze
 
@@ -259,7 +244,7 @@ floorplan, aspect 1.601 (design plan, section 6). A later RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit. Release 2.0 keeps the outline and changes the RTL only to move
 registers that hold while their clock runs behind clock gates, each change
-citing its figure from the baseline record.
+citing its figure from the baseline record (design plan, section 5.2).
 
 ## Tools
 
@@ -288,7 +273,7 @@ SRAM's views come from the kit in `$PDK_ROOT/ihp-sg13g2`.
 | Command | Does |
 |---|---|
 | `make test` | The test command of continuous integration: model tests, `signoff` lock, design, bench, coverage and mutants, the tag fault-injection run, the flow through placement, the floorplan check, the early sign-off run and the project scripts on the placed database |
-| `make signoff` | Every stage to GDS and the hand-off views in `build/flow/`, then `signoff run` and the project's checks on the final database (several hours) |
+| `make signoff` | Every stage to GDS and the hand-off views in `build/flow/`, then `signoff run` and the project's checks on the final database and views (several hours) |
 | `make release` | `signoff run --release` on the same build, in `build/signoff_release/` |
 | `make tag-fault` | Tag bits flipped in the line-buffer SRAM model (`tests/fault/`) |
 | `make views` | The flow to the hand-off views only, with their checks |
@@ -301,6 +286,7 @@ SRAM's views come from the kit in `$PDK_ROOT/ihp-sg13g2`.
 | `python3 scripts/stage_power.py DB --parasitics placement --out DIR` | Power of a stage's database on the bench's workload run (also `--parasitics global_route`, or `--spef` for a routed one) |
 | `python3 scripts/clock_power.py REPORT.json --odb DB ...` | Power and clock tree split by cause, from a sign-off power run (record "Release 1.1: where the clock power goes") |
 | `python3 scripts/clock_buffers.py` | Clock buffer slews and the buffer distance from the Liberty and the clock wire |
+| `python3 scripts/port_timing.py build/flow/views` | Clock arrival, `clk` capacitance, the timing models' clock-tree arcs and the worst port slack by group, from the hand-off views (integration notes, sections 4.2 and 4.3) |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
 their inputs changes. `THREADS` defaults to 7, so that two builds fit the
@@ -317,7 +303,7 @@ where compared (release-1 record, section 2.3).
 | `tests/` | Model tests, project-script tests, `cases/` with the project's own test inputs, `fault/` with the tag fault-injection run |
 | `constraints/` | SDC of both modes |
 | `flow/` | The team's OpenROAD and Yosys flow under make, timing ECO stage included |
-| `scripts/` | Project checks (floorplan, scan flush, four-state check, enable slack, IR feed points), build comparison, run-table rows, slack correlation, stage and clock power, clock buffer sizing |
+| `scripts/` | Project checks (floorplan, scan flush, four-state check, enable slack, IR feed points), build comparison, run-table rows, slack correlation, stage and clock power, clock buffer sizing, port timing |
 | `signoff/` | Sign-off configuration, the specification's limits and the open items |
 | `doc/` | Plan, interface, review table, integration notes, layout pictures |
 | `runs/` | Run table, sign-off figures and run records |
