@@ -23,7 +23,9 @@ record. The findings R2-1 to R2-7 come from a review of the release 2.0
 plan, the re-spin with release 1.1 folded in and the clock network rebuilt
 for power. Their runs are those of the records "Release 1.1: where the clock
 power goes", "Release 2.0: a clock tree for power" and "Release 2.0:
-outline, register gating and sign-off". Where a row says that a run is
+outline, register gating and sign-off". The findings R3-1 to R3-3 come
+from a review of the release 3.0 plan, the derivative ``velvetleaf_lsc_1p``
+with single-port line buffers (design plan, section 8). Where a row says that a run is
 still to come, the finding is fixed in the plan but not yet covered.
 
 2 Findings
@@ -162,6 +164,21 @@ test or run.
      - Low
      - The buffer distance is derived from all four.
      - ``scripts/clock_buffers.py`` and design plan, section 5.1: 440 um for ``sg13g2_buf_8`` at 110 ps typical
+   * - R3-1
+     - At a frame start, priming reads the word of beats 8 and 9 of line 1 in the cycle after beat 8 is written. Beat 9 is then written, and the next position takes beat 9 from the read register with no access, so it gets the slot's previous line and the tag check raises ``fault`` on a clean stream. A one-cycle gap on the raw tap inside a line does the same. A read register loaded on the next advance would also rely on ``A_DOUT`` holding through the writes during a stall.
+     - High
+     - The read register loads in the cycle after each read and holds. A write that lands in the slot and word that a read register holds updates that half, and beats still in the half-word register or the write queue are forwarded, both matched by slot and word address (design plan, sections 8.3 and 8.5).
+     - Comparison test of the base against the derivative (``tests/compare``) with priming above the minimum lead and one-cycle raw gaps, seen failing with the read register's update removed. The locked bench's clean and stall runs on the derivative. Runs still to come
+   * - R3-2
+     - A reduced frame of 2\ *m* + 1 beats per line with both taps at full rate: the last word of a line meets a read and waits, the lone last beat meets the next read, and the next line's first word is ready while the lone beat still waits, so one pending register and a one-cycle bound both fail. Near the minimum lead, both reads around the prefetch's line change can hit the slot being written.
+     - Medium
+     - A write queue of two entries with forwarding from both, a separate address and data select for each macro, and assertions that a write never waits more than three cycles and that the queue never overflows (design plan, sections 8.4 and 8.6).
+     - Comparison test with odd beat counts at full rate on both taps. The queue assertions in every bench and comparison run, each seen failing once on a broken copy (``tests/linebuf_1p``). Runs still to come
+   * - R3-3
+     - The main tap stalls until the raw side passes the maximum lead. The base reads the overwritten word, while a derivative that forwards only beats counted as written by the underrun test reads the old word from the macro. ``fault`` rises in both, but later records differ.
+     - Low
+     - Forwarding matches by slot and word address, so the derivative returns what the base's macro holds. Equality is claimed for every input within the stream timing rules. After an overrun, ``fault`` and its cause are equal and the records left unspecified may differ.
+     - Overrun case of the comparison test, which checks ``fault`` and the cause. Run still to come
 
 3 Open points
 =============

@@ -16,7 +16,10 @@ It recomputes every main-output pixel from the raw tap and reports the
 differences as a 32-bit status stream and a level fault. Everything in this
 document is seen at the ports of ``velvetleaf_lsc`` and counted in cycles of
 ``clk``. The function itself (demosaic, white balance, tone curve, compare)
-is defined in the design plan, section 3.
+is defined in the design plan, section 3. The document applies unchanged to
+the derivative ``velvetleaf_lsc_1p``, whose line buffers are single-port
+macros (design plan, section 8), and the table of section 9 states where its
+line buffers resolve a collision differently.
 
 A *transfer* on a tap is a cycle in which ``tvalid`` and ``tready`` are both
 high at the ports. Every tap input is registered at the pins before any other
@@ -456,7 +459,11 @@ or resource.
    * - Line-buffer port A write and port B read on the same macro and address
      - Never happens. A word is read only after the cycle in which it was written, and a line is overwritten only after its last read. An assertion in the SRAM wrapper states this.
    * - Port A and port B on different addresses of one macro
-     - The order is free. The macro serves both in the same cycle.
+     - The order is free. The macro serves both in the same cycle. On ``velvetleaf_lsc_1p`` this pair of requests is the next row.
+   * - ``velvetleaf_lsc_1p``: raw-side write and prefetch read on one single-port macro in one cycle
+     - The read goes first and the write waits in the write queue of two entries, at most three cycles. The queue never overflows within the rules of section 4, and the macro never gets a read and a write at one edge. Assertions in the line buffer state all three. Each macro has its own write select, so queued writes to two macros take effect in one cycle.
+   * - ``velvetleaf_lsc_1p``: a read of a word whose beats are still in the half-word register or the write queue, or are written after the read
+     - The beats are forwarded to the read, and a write that lands in a word held in a read register updates that half of it, both matched by slot and word address. The window therefore sees exactly what ``velvetleaf_lsc`` sees, and all outputs are equal in every cycle within the rules of section 4. After an overrun, ``fault`` and its cause are equal, and the records that follow may differ as section 8 allows.
    * - Configuration beat against the bank copy
      - The bank is locked from the raw frame start to the copy. A beat in that window is discarded with the packet fault.
    * - Tile record against the last update of its tile

@@ -489,3 +489,163 @@ The RTL is frozen at the commit that declares it in the README, with
 ``TILES_PER_ROW`` = 24 and the outline of section 6 as a fixed target. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
+
+8 Derivative with single-port line buffers
+==========================================
+
+Release 3.0 adds a second level, ``velvetleaf_lsc_1p``, whose line buffers
+are six ``RM_IHPSG13_1P_512x64_c2_bm_bist`` single-port SRAMs in the place of
+the six two-port macros. Its function, ports, pin sides, clock, modes and
+limits are those of ``velvetleaf_lsc``, and the interface specification
+applies to it unchanged. For any inputs that keep the stream timing rules of
+the interface specification, it is cycle-for-cycle equal to
+``velvetleaf_lsc`` at every output port. Its top module is also named
+``velvetleaf_lsc``. It reuses every unit of the base but ``lsc_sram_2p``,
+including ``lsc_linebuf_wr`` and ``lsc_linebuf_rd`` as they are, so the
+underrun and overrun tests, priming, the lead bounds and the tag checks stay
+per beat. The derivative's files are named by its own design file,
+``designs/velvetleaf_lsc_1p.json``. Beyond the targets of section 2, which
+hold for both levels, the derivative's own targets are a die of at most
+2,850,000 um2, 29% below release 2.0's 4,021,364 um2, and at most 31.6 mW on
+the workload, release 2.0's 31.594 mW.
+
+8.1 Memory
+----------
+
+The single-port macro has every pin on one long edge. The figures below come
+from the kit's Liberty, with the two-port macro's beside them.
+
+.. table:: Line-buffer macros
+
+   ====================================  ======================  ======================
+   Figure                                ``1P_512x64``           ``2P_1024x32``
+   ====================================  ======================  ======================
+   Size                                  784.48 x 191.34 um      685.49 x 385.37 um
+   Area                                  150,102 um2             264,168 um2
+   Words x bits                          512 x 64, one port      1024 x 32, two ports
+   Clock to data out, slow               6.42 to 6.56 ns         7.41 to 7.55 ns
+   Input hold, slow, 0.6 ns input slew   1.05 ns on ``A_DIN``    1.03 to 1.20 ns on
+                                         and ``A_BM``, 0.85 ns   ``A_DIN``, 1.38 ns on
+                                         on the address          the address
+   Read energy, typical                  68.9 pJ (64 bits)       48.3 pJ (32 bits)
+   Write energy, typical                 80.0 pJ (64 bits)       58.9 pJ (32 bits)
+   ====================================  ======================  ======================
+
+A beat costs about 30% less energy, since one write stores two beats and the
+window's three reads for each beat become three reads for every two beats.
+
+8.2 Words
+---------
+
+A word holds two beats of one line: the even beat 2\ *p* in [31:0] and the
+odd beat 2\ *p* + 1 in [63:32], where *p* is the word address. Each beat keeps
+the base's 32-bit form, two 12-bit pixels in its low 24 bits and its own tag
+(frame parity and the low seven bits of the line number) above them, so the
+tag check stays per beat. 512 words hold 1,024 beats, and a 1920-pixel line
+needs 960.
+
+8.3 Reads
+---------
+
+Each slot has a 64-bit read register at the macro pins, which holds one word
+and its address. The prefetch pipe asks for the same beat of the same slots
+as in the base (section 4.2). The macro is read only if the word holding that
+beat is not the one in the read register, so within a line a slot is read
+for word 0 at the line's first position and then at every second position,
+and the last position of a line, which needs the same beat as the one before
+it, reads nothing. A read is never delayed, because the prefetch pipe's timing
+is fixed by the beats.
+
+The read register loads from ``A_DOUT`` in the cycle after each read and
+holds until the next read of that macro. It is never loaded on an advance,
+because ``A_DOUT`` is not held through the writes that go on while the main
+tap stalls. Every write that lands in the macro at the register's address
+also updates the written half of the register, so the register always equals
+the macro's word. The beat register of stage R2, one 32-bit register a slot
+as in the base, loads the needed half at ``advance[2]``, with the beats of
+that slot and word that are still in the half-word register or the write
+queue laid over it (section 8.5). The stages, the prefetch depth and the
+latencies of section 4 are unchanged.
+
+8.4 Writes
+----------
+
+The raw side collects the even beat of a word in a half-word register and
+hands the word whole (``A_BM`` all ones) to a write queue when the odd beat
+arrives. A line with an odd number of beats, which the frame geometry allows
+on reduced frames, queues its last beat alone at the line end with the other
+half masked. A beat that is not the partner of the held even beat (which only
+a broken line can give) is queued alone in the same way. At most one word
+enters the queue a cycle.
+
+The queue has two entries. An entry is written at the first clock edge at
+which its macro is not read, and each macro has its own address and data
+select, so two entries for different macros are written at the same edge.
+For one macro the older entry goes first. Two entries are needed because, at
+the end of an odd-length line, the lone beat and the next line's first word
+can both meet reads, and the older entry then waits up to three cycles. A
+reset empties the half-word register and the queue.
+
+A raw transfer in cycle *t* reaches the macro at the end of *t* + 2 at the
+earliest, as in the base (section 4.2), and the written-word pointer moves at
+the end of *t* + 1 as before, so the readiness test of section 4.2 is
+unchanged.
+
+8.5 Forwarding and equality
+---------------------------
+
+Every beat reaches the window with the value that the base's macro holds for
+that slot and beat when the base reads it. Two mechanisms give this, both
+matched by slot and word address and by half:
+
+* A write that lands in the word that a slot's read register holds updates
+  that half of the register. A word read before its odd beat arrived
+  therefore picks the beat up when it is written, and no later read is needed
+  for it.
+* A beat still in the half-word register or in the write queue when the
+  beat register loads is taken from there, the newest beat first.
+
+Matching by address rather than by the written-word pointer also covers a beat
+written over a word that the prefetch pipe still needs, so after an overrun
+the derivative sees what the base would see. After an overrun, ``fault`` and
+its cause are equal on both levels, and records that the interface
+specification leaves unspecified may differ.
+
+8.6 Assertions
+--------------
+
+The derivative's line buffer asserts, in every simulation, that a queued
+write never waits more than three cycles, that the queue never overflows, and
+that a macro never gets a read and a write at one edge.
+
+8.7 Clocking
+------------
+
+The SRAM clocks are early of the registers that launch their inputs and
+capture their output by what the single-port macro needs. Its input hold at
+slow is 1.05 ns on ``A_DIN`` and ``A_BM`` and 0.85 ns on the address at
+0.6 ns input slew, against up to 1.38 ns on the two-port macro, and its
+access at slow is 6.42 to 6.56 ns, about 1 ns shorter, so the read path needs
+no earliness of its own. The earliness is therefore set by the hold on
+``A_DIN`` and ``A_BM``, and the register tree is balanced to the SRAM clocks'
+arrival plus that hold, as in section 5.1. The read register may be fed
+through the select of its update and the beat register through the
+forwarding select, since the read path keeps about 2 ns after access.
+
+8.8 Floorplan
+-------------
+
+The outline follows the rules of section 6: 52% starting utilization counted
+as the synthesized standard-cell area plus the SRAM area over the core area,
+a core 1.6 times as high as wide with the long edge west, the tap pins on the
+west edge in the base's order and the other pins on the north edge. With
+about 0.49 mm2 of cells and 0.90 mm2 of SRAM, the core is expected at about
+1,293 x 2,069 um and the die at about 2.75 mm2. The first arrangement of the
+macros is a column of three back-to-back pairs against the east edge, each
+pair's pin rows facing one channel that opens west to the logic. The logic
+takes the western strip of about 500 um and the band that the column leaves,
+the raw-side units low near the raw tap pins, the prefetch pipe beside the
+channels, and compare, accumulators and report in the north. The power grid,
+pins and clock tree are built by the base's scripts, which find their objects
+by query. The outline is fixed in the flow configuration and here once the
+derivative's first full pass is done.
