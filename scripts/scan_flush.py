@@ -14,6 +14,8 @@ import sys
 import time
 from pathlib import Path
 
+from kit_models import sram_models
+
 ROOT = Path(__file__).resolve().parent.parent
 TOP = "velvetleaf_lsc"
 CHAINS = 8
@@ -21,8 +23,6 @@ PATTERN_MARGIN = 16
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
-SRAM_MODELS = [KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
-               KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 
 def shown(path):
@@ -259,6 +259,7 @@ def describe(flops):
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a placed or routed database")
     parser.add_argument("odb", nargs="?", default="build/flow/place/velvetleaf_lsc.odb")
+    parser.add_argument("--design", default="design.json", help="design file of the level (default design.json)")
     parser.add_argument("--out", default=None, help="work folder (default build/scripts/scan_flush)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -276,6 +277,11 @@ def main():
     for tool in ("openroad", "yosys", "verilator"):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
+
+    try:
+        macro_models = sram_models(ROOT / args.design)
+    except (OSError, ValueError) as error:
+        fail(str(error))
 
     # Netlist and cell models
     netlist_path = out / f"{TOP}.v"
@@ -349,7 +355,7 @@ def main():
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
          "-DFUNCTIONAL", "--top-module", "scan_flush_tb", "--Mdir", str(model_dir), "-o", "scan_flush_tb",
          str(ROOT / "scripts" / "scan_flush_tb.sv"), str(ROOT / "scripts" / "scan_flush_cells.sv"),
-         str(models_path), *map(str, SRAM_MODELS), str(simulated_path)], out / "verilator.log")
+         str(models_path), *map(str, macro_models), str(simulated_path)], out / "verilator.log")
 
     # Flops start from random values, not from zero
     response_path = out / "response.hex"

@@ -14,12 +14,12 @@ import sys
 import time
 from pathlib import Path
 
+from kit_models import sram_models
+
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_MODELS = [KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
                KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
-SRAM_MODELS = [KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
-               KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # Fault register whose reset the broken copy loses. Its next state holds
 # its own value, so it stays unknown for good.
@@ -43,6 +43,7 @@ def shown(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state check of the control outputs after reset")
+    parser.add_argument("--design", default="design.json", help="design file of the level (default design.json)")
     parser.add_argument("--netlist", default=None, help="gate netlist in place of the RTL")
     parser.add_argument("--inject-x", action="store_true",
                         help="remove the reset of the fault register in a copy of the sources")
@@ -58,7 +59,14 @@ def main():
             fail(f"{tool} not found")
 
     # Sources
-    design = json.loads((ROOT / "design.json").read_text())
+    design_path = ROOT / args.design
+    if not design_path.is_file():
+        fail(f"no design file {args.design}")
+    design = json.loads(design_path.read_text())
+    try:
+        macro_models = sram_models(design_path)
+    except ValueError as error:
+        fail(str(error))
     if args.netlist:
         sources = [Path(args.netlist).absolute()]
     else:
@@ -80,7 +88,7 @@ def main():
         copy.write_text(broken)
         sources = [copy if source == original else source for source in sources]
         print(f"xcheck: reset of fault removed in {shown(copy)}")
-    missing = [str(path) for path in sources + CELL_MODELS + SRAM_MODELS if not path.is_file()]
+    missing = [str(path) for path in sources + CELL_MODELS + macro_models if not path.is_file()]
     if missing:
         fail(f"missing {' '.join(missing)}")
 
@@ -88,7 +96,7 @@ def main():
     image = out / "xcheck.vvp"
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xcheck_tb", "-o", str(image),
                str(ROOT / "scripts" / "xcheck_tb.sv"), *map(str, sources), *map(str, CELL_MODELS),
-               *map(str, SRAM_MODELS)]
+               *map(str, macro_models)]
     with open(out / "iverilog.log", "w") as log:
         compiled = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if compiled.returncode != 0:

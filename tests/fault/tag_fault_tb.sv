@@ -223,6 +223,7 @@ module tag_fault_tb;
     end
   end
 
+`ifndef LINE_BUFFER_1P
   // ====================================================================
   // SRAM probes
   // ====================================================================
@@ -253,6 +254,7 @@ module tag_fault_tb;
       default: dut.g_slot[5].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] ^= mask;
     endcase
   endtask
+`endif
 
   // ====================================================================
   // Injection and measurement
@@ -308,6 +310,47 @@ module tag_fault_tb;
     fault_cycle = -1;
     errors      = 0;
   end
+
+`ifdef LINE_BUFFER_1P
+  // ====================================================================
+  // SRAM probes of the single-port line buffers
+  // ====================================================================
+
+  // A macro word holds beats 2p and 2p + 1. The probes watch the half of
+  // the flipped beat and give beat addresses, so that a read of the pair
+  // counts as a read of the beat.
+  logic        odd_beat;
+  logic [5:0]  write_port;
+  logic [9:0]  write_address [6];
+  logic [31:0] write_data    [6];
+  logic [5:0]  read_port;
+  logic [9:0]  read_address  [6];
+
+  assign odd_beat = flip_word[0];
+
+  for (genvar k = 0; k < 6; k++) begin : g_probe
+    assign write_port[k]    = dut.g_slot[k].u_sram.u_macro.A_MEN & dut.g_slot[k].u_sram.u_macro.A_WEN &
+                              dut.g_slot[k].u_sram.u_macro.A_BM[odd_beat ? 32 : 0];
+    assign write_address[k] = {dut.g_slot[k].u_sram.u_macro.A_ADDR, odd_beat};
+    assign write_data[k]    = odd_beat ? dut.g_slot[k].u_sram.u_macro.A_DIN[63:32]
+                                       : dut.g_slot[k].u_sram.u_macro.A_DIN[31:0];
+    assign read_port[k]     = dut.g_slot[k].u_sram.u_macro.A_MEN & dut.g_slot[k].u_sram.u_macro.A_REN;
+    assign read_address[k]  = {dut.g_slot[k].u_sram.u_macro.A_ADDR, odd_beat};
+  end
+
+  task automatic flip(int slot, int address, int bit_index);
+    logic [63:0] mask;
+    mask = 64'd1 << (bit_index + 32 * (address % 2));
+    case (slot)
+      0: dut.g_slot[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address / 2] ^= mask;
+      1: dut.g_slot[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address / 2] ^= mask;
+      2: dut.g_slot[2].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address / 2] ^= mask;
+      3: dut.g_slot[3].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address / 2] ^= mask;
+      4: dut.g_slot[4].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address / 2] ^= mask;
+      default: dut.g_slot[5].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address / 2] ^= mask;
+    endcase
+  endtask
+`endif
 
   function automatic void fail(string message);
     errors++;
