@@ -573,10 +573,14 @@ latencies of section 4 are unchanged.
 The raw side collects the even beat of a word in a half-word register and
 hands the word whole (``A_BM`` all ones) to a write queue when the odd beat
 arrives. A line with an odd number of beats, which the frame geometry allows
-on reduced frames, queues its last beat alone at the line end with the other
-half masked. A beat that is not the partner of the held even beat (which only
-a broken line can give) is queued alone in the same way. At most one word
-enters the queue a cycle.
+on reduced frames, leaves its last beat in the half-word register marked to
+go alone. It enters the queue with the other half masked in the next cycle
+that brings no beat, or when the next line's first beat takes its place, and
+it is forwarded from the register until then. Queuing it in the cycle of its
+arrival broke the three-cycle bound on odd-length lines at full rate in unit
+simulations of the line buffer. A beat that is not the partner of the held
+even beat (which only a broken line can give) pushes the held beat alone in
+the same way. At most one word enters the queue a cycle.
 
 The queue has two entries. An entry is written at the first clock edge at
 which its macro is not read, and each macro has its own address and data
