@@ -168,17 +168,17 @@ test or run.
      - At a frame start, priming reads the word of beats 8 and 9 of line 1 in the cycle after beat 8 is written. Beat 9 is then written, and the next position takes beat 9 from the read register with no access, so it gets the slot's previous line and the tag check raises ``fault`` on a clean stream. A one-cycle gap on the raw tap inside a line does the same. A read register loaded on the next advance would also rely on ``A_DOUT`` holding through the writes during a stall.
      - High
      - The read register loads in the cycle after each read and holds. A write that lands in the slot and word that a read register holds updates that half, and beats still in the half-word register or the write queue are forwarded, both matched by slot and word address (design plan, sections 8.3 and 8.5).
-     - Comparison test of the base against the derivative (``tests/compare``) with priming above the minimum lead and one-cycle raw gaps, seen failing with the read register's update removed. The locked bench's clean and stall runs on the derivative. Runs still to come
+     - Comparison test of the base against the derivative (``tests/compare``): priming at leads of 11 to 16 cycles, one-cycle raw gaps and the lead at its minimum all equal, and with the read register's update removed they fail on ``fault`` in cycles 98 and 108. The locked bench's clean and stall runs on the derivative (run rtl-1p-a). Derivative test plan, sections 2 and 3
    * - R3-2
      - A reduced frame of 2\ *m* + 1 beats per line with both taps at full rate: the last word of a line meets a read and waits, the lone last beat meets the next read, and the next line's first word is ready while the lone beat still waits, so one pending register and a one-cycle bound both fail. Near the minimum lead, both reads around the prefetch's line change can hit the slot being written.
      - Medium
      - A write queue of two entries with forwarding from both, a separate address and data select for each macro, and assertions that a write never waits more than three cycles and that the queue never overflows (design plan, sections 8.4 and 8.6).
-     - Comparison test with odd beat counts at full rate on both taps. The queue assertions in every bench and comparison run, each seen failing once on a broken copy (``tests/linebuf_1p``). Runs still to come
+     - Comparison test with lines of 17, 19, 23 and 33 words at full rate on both taps (longest wait 3 cycles, both entries held in up to 173 cycles). The queue assertions in every bench, comparison and unit run, each seen failing once on a broken copy (``tests/linebuf_1p``). Derivative test plan, sections 3 and 4
    * - R3-3
      - The main tap stalls until the raw side passes the maximum lead. The base reads the overwritten word, while a derivative that forwards only beats counted as written by the underrun test reads the old word from the macro. ``fault`` rises in both, but later records differ.
      - Low
      - Forwarding matches by slot and word address, so the derivative returns what the base's macro holds. Equality is claimed for every input within the stream timing rules. After an overrun, ``fault`` and its cause are equal and the records left unspecified may differ.
-     - Overrun case of the comparison test, which checks ``fault`` and the cause. Run still to come
+     - Overrun case of the comparison test (rule 3 broken on 7 lines): ``fault`` and the overrun cause equal, and in this run every port too. Derivative test plan, section 3
 
 3 Open points
 =============
