@@ -4,23 +4,32 @@
 # ----------------------------------------------------------------------
 
 THREADS ?= 7
-SIGNOFF  = signoff run signoff/velvetleaf_lsc.toml
-PLACED   = build/flow/place/velvetleaf_lsc.odb
 
-.PHONY: test model-test bench-check tag-fault flow-place floorplan-check early script-tests scan-flush \
-        enable-slack xcheck place views signoff release clean
+# Base level and single-port derivative
+SIGNOFF    = signoff run signoff/velvetleaf_lsc.toml
+SIGNOFF_1P = signoff run signoff/velvetleaf_lsc_1p.toml
+DESIGN_1P  = designs/velvetleaf_lsc_1p.json
+PLACED     = build/flow/place/velvetleaf_lsc.odb
+
+.PHONY: test model-test bench-check bench-check-1p tag-fault flow-place floorplan-check early script-tests \
+        scan-flush enable-slack xcheck place views signoff release clean
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-test: model-test bench-check tag-fault flow-place floorplan-check early script-tests
+test: model-test bench-check bench-check-1p tag-fault flow-place floorplan-check early script-tests
 
+# Model, project scripts' quick tests, the derivative's line-buffer
+# assertions and unit test, and its cycle-by-cycle comparison with the base
 model-test:
 	python3 -m pytest -q -m "not slow and not views" --ignore=tests/fault tests
 
 bench-check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+bench-check-1p:
+	$(SIGNOFF_1P) --only lock,design,bench,coverage,mutants --out build/signoff_ci_1p
 
 # Tag bits flipped in the line-buffer SRAM model
 tag-fault:
@@ -52,6 +61,7 @@ enable-slack: flow-place
 xcheck:
 	python3 scripts/xcheck.py
 	python3 scripts/xcheck.py --netlist build/flow/synth/velvetleaf_lsc.v
+	python3 scripts/xcheck.py --design $(DESIGN_1P) --out build/scripts/xcheck_1p
 
 # ======================================================================
 # Sign-off

@@ -1,0 +1,130 @@
+.. ======================================================================
+.. release_3_0.rst
+.. Release 3.0 derivative RTL, tests and first placement
+.. ======================================================================
+
+=========================================================
+Release 3.0: derivative RTL, tests and first placement
+=========================================================
+
+1 Cause
+=======
+
+Release 3.0 adds the level ``velvetleaf_lsc_1p``, whose line buffers are six
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` single-port macros (design plan, section
+8). This record covers its first RTL, the tests of the project's own that
+hold it to the base, and its first synthesis and placement. The base level
+is unchanged.
+
+2 RTL and tests
+===============
+
+The derivative reuses every unit of the base but ``lsc_sram_2p`` and adds
+``lsc_pair_writer`` and ``lsc_sram_1p`` (commit 64775d0). Run rtl-1p-a
+(``signoff run signoff/velvetleaf_lsc_1p.toml --only
+lock,design,bench,coverage,mutants``, in two parts) gave::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  mutants      2 of 2 items passed, 184 s
+         note: survivor 7 (all): rtl/lsc_sram_1p.sv:86: g_slot[2].u_sram.pair_address[5]
+         stuck at 0 in 'half_pair == pair_address'
+
+Coverage was 632 of 632 lines and 249 of 250 branches, and mutants 29 of 30
+and 20 of 20. The unit test of ``tests/linebuf_units`` (commit bab5821)
+catches the survivor on three seeds out of three. The comparison test
+(``tests/compare``) found the two levels equal at every output port in every
+cycle of its 17 scenarios, and failed in cycle 98 with the read register's
+update removed. The figures of every test are in the derivative's test plan.
+
+A first version of ``lsc_pair_writer`` queued the last beat of an
+odd-length line in the cycle of its arrival, as the plan then said. Unit
+runs of the line buffer at full rate on both sides broke the three-cycle
+bound in 249 of 2,621 runs, all on odd-length lines, so the beat now waits
+in the half-word register for the next cycle without a beat or for the next
+line's first beat (design plan, section 8.4).
+
+3 Synthesis and floorplan
+=========================
+
+Run place-1p-b ran synthesis, floorplan, scan, power grid and placement of
+the derivative with a flow that is not yet committed (``flow/config_1p.mk``
+and changes to the base's scripts), on the RTL of commit 64775d0, at 8
+threads. The table below gives its synthesis beside release 2.0's.
+
+.. table:: Synthesis of both levels
+
+   ==========================  ====================  ====================
+   Figure                      release-2.0e          place-1p-b
+   ==========================  ====================  ====================
+   Cells                       28,424                41,601
+   Without buffers and ties    26,614                33,134
+   Buffers                     1,808                 8,465
+   Flops                       5,370                 5,789
+   Clock gates                 141                   156
+   Area                        472,697 um2           617,524 um2
+   ==========================  ====================  ====================
+
+The pair registers, queue and half-word register add 419 flops, but the
+logic without buffers grows by 6,520 cells, far more than their selects
+explain. The cause has not been traced.
+
+The floorplan stage logged::
+
+   floorplan: utilization 0.52 and aspect 1.60 would give a core of 1313.76 x 2101.68 um
+   floorplan: core 1312.80 x 2101.68 um (2759086 um2), utilization 52.02 %, aspect 1.6009
+
+The die is 1332.96 x 2124.36 um (2,831,687 um2), under the goal of
+2,850,000 um2 by 0.6%. The six macros stand in one column against the east
+edge as three back-to-back pairs, each pair's pin rows facing a channel of
+200 um that opens west.
+
+4 Placement
+===========
+
+In run place-1p-a the read-data registers were placed with the logic that
+they feed, and the path from ``A_DOUT`` through the forwarding selects
+crossed the channel on long wires::
+
+   g_slot[1].u_sram.u_macro/A_DOUT[62]            6.774
+   ...
+   g_slot[1].u_sram.read_data[30]_reg/D          11.185
+   slack (VIOLATED)                              -2.837
+
+For run place-1p-b the pin-register step moves the read and pair registers
+and the selects between ``A_DOUT`` and them to the macro's pins.
+
+.. table:: Placement at slow and fast, ideal clocks
+
+   =================  ===========  ===========
+   Figure             place-1p-a   place-1p-b
+   =================  ===========  ===========
+   Setup WNS, slow    -2.837 ns    -0.030 ns
+   Setup TNS, slow    -276.599 ns  -0.037 ns
+   Hold WNS, slow     -0.217 ns    -0.233 ns
+   Hold WNS, fast     -0.090 ns    -0.097 ns
+   Cells              40,031       39,588
+   Utilization        57.72%       57.41%
+   =================  ===========  ===========
+
+Run groute-1p-a, the clock tree and global route on place-1p-b's database,
+overflowed in the macro channels (horizontal, at the channel mouths and
+beside the pair registers) and was stopped after 37 of 100 extra
+iterations. It is not judged further here.
+
+5 Base level
+============
+
+A build of the base with the uncommitted flow scripts of section 3, through
+synthesis, floorplan, scan, power grid, placement, clock tree and global
+route, was identical to run release-2.0e's build at every one of those
+stages (``scripts/compare_builds.py``, ``COMPARE IDENTICAL``). The scripts
+changed after that build, and the base has not been compared again.
+
+6 Open
+======
+
+The derivative's flow is not landed. Its global route, clock tree,
+routing, GDS, views and sign-off have not run, nor the gate-level, scan and
+four-state checks on its netlists. The extra cells of section 3 are not
+explained.

@@ -25,6 +25,7 @@ that signed it off. The repository keeps no tags.
 | 1.0 | 32de1f7 | The block as specified | release-1.0 | SIGNOFF PASS, `make release` passed |
 | 1.1 | d1e18b6 | Frame cause bits (interface specification, section 7.3), an all-layer functional ECO on release 1.0's final database, as level `velvetleaf_lsc_eco1` | release-1.1b | SIGNOFF PASS on both levels, `make release` passed |
 | 2.0 | 3deae70 | Release 1.1's function folded into the RTL, base layers re-spun on the same outline, pins, macro placement and limits, clock network rebuilt and registers gated for power | release-2.0e | SIGNOFF PASS with both power goals, release run passed |
+| 3.0 | in progress | Derivative level `velvetleaf_lsc_1p` with six single-port 512x64 line buffers and an outline about 30% smaller, beside the base level as released | none yet | RTL, tests and specification landed; flow not landed, not signed off |
 
 Release 2.0 is the signed-off release: run release-2.0e built commit
 3deae70 with `make signoff THREADS=7` in a fresh clone with an empty build
@@ -122,6 +123,66 @@ timing). Its figures beside release 1.1's are below.
 | Cell area | 692,342 um2 | 625,039 um2 |
 | Static IR drop, worst rail | 0.16% | 0.11% |
 
+## Release 3.0 (in progress)
+
+Release 3.0 adds a second level, `velvetleaf_lsc_1p`, whose line buffers are
+six `RM_IHPSG13_1P_512x64_c2_bm_bist` single-port SRAMs of 150,102 um2 in
+the place of the six two-port macros of 264,168 um2. It keeps the function,
+ports, pin sides, clock, modes, locked limits and interface specification
+of the base, and is cycle-for-cycle equal to it at every output port within
+the stream timing rules (design plan, section 8). The base level
+`velvetleaf_lsc` stays as released: `git diff 3deae70 -- rtl/ model/ tb/`
+shows only added files, apart from the test plan text that release 2.0's
+records commit d40341c changed. The derivative's own goals in
+`signoff/velvetleaf_lsc_1p.toml` are `die_area_um2` at most 2,850,000 (29%
+below release 2.0's 4,021,364) and `power_mw` at most 31.6 on the workload.
+
+Each word holds two beats with a tag each. A 64-bit read register at each
+macro loads in the cycle after a read and is updated by writes to its word,
+a half-word register pairs the raw beats, a write queue of two entries
+writes a word at the first edge at which its macro is not read, and the
+beat register of each slot takes beats still pending from the queue and the
+half-word register by slot and word address. The units are
+`lsc_pair_writer` and `lsc_sram_1p`; the top is `rtl/velvetleaf_lsc_1p.sv`,
+module `velvetleaf_lsc`, chosen by `designs/velvetleaf_lsc_1p.json`.
+
+The derivative's flow is not landed yet. `flow/config_1p.mk` holds its
+settings (outline, macro column, placement density), and the flow changes
+that read them (a column of three pairs, the read registers and their
+selects at the macro pins, the derivative's floorplan check) are still
+being worked on outside the repository's history. The placement below and
+the figures marked place-1p-b come from that uncommitted flow.
+
+<img src="doc/layout_1p_placed.png" alt="Derivative placed" width="260">
+
+*Derivative placed (run place-1p-b, uncommitted flow on the RTL of commit
+64775d0): the six single-port macros in a column of three back-to-back
+pairs against the east edge, each pair's pin rows facing one channel that
+opens west, logic in the west strip and the north band.*
+
+The figures so far are below, beside release 2.0's.
+
+| Figure | Release 2.0 (run release-2.0e) | Derivative |
+|---|---|---|
+| Locked bench | 15 of 15 | 15 of 15 (run rtl-1p-a) |
+| Coverage, lines / branches | 558 of 558 / 198 of 198 | 632 of 632 / 249 of 250 (run rtl-1p-a) |
+| Mutants, all / control | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (run rtl-1p-a; the survivor is caught by `tests/linebuf_units`) |
+| Comparison with the base, every port in every cycle | | 17 of 17 scenarios equal (`tests/compare`) |
+| Synthesized cells (without buffers and ties) | 28,424 (26,614) | 41,601 (33,134) (run place-1p-b) |
+| Synthesized cell area | 472,697 um2 | 617,524 um2, 534,477 um2 without buffers and ties (run place-1p-b) |
+| Flops / clock gates | 5,370 / 141 | 5,789 / 156 (run place-1p-b) |
+| Core at the floorplan | 1567.68 x 2509.92 um | 1312.80 x 2101.68 um, 52.02%, aspect 1.601 (run place-1p-b) |
+| Die area (goal at most 2,850,000 um2) | 4,021,364 um2 | 2,831,687 um2, 1332.96 x 2124.36 um at the floorplan (run place-1p-b), not yet measured by sign-off |
+| Placed cells, utilization | 31,011 | 39,588, 57.41% (run place-1p-b) |
+| Placed setup / hold at slow, ideal clocks | | -0.030 / -0.233 ns (run place-1p-b; -2.837 ns setup in run place-1p-a, before the read registers' selects moved to the pins) |
+| Global route | no overflow | overflow in the macro channels, run groute-1p-a stopped after 37 extra iterations |
+
+The derivative synthesizes to 6,520 more cells than the base without
+buffers and ties, against about 1,000 expected for the pair registers
+(design plan, section 8). The cause has not been traced yet. The planned
+size of the derivative is about 40,000 placed cells, under the locked
+ceiling of 64,000.
+
 ## Targets and results
 
 The figures below are release 2.0's, from run release-2.0e (commit
@@ -162,6 +223,32 @@ PASS for `velvetleaf_lsc` with both power goals, with `make signoff` from a
 fresh clone, the project's scripts passed on its final database, and the
 release run passed on the same build. Releases 1.0 and 1.1 are signed off by
 runs release-1.0 and release-1.1b.
+
+Release 3.0 is in progress. Closed so far: the derivative's specification
+(design plan, section 8; the interface specification's collision table),
+review rows R3-1 to R3-3 (doc/design_review.rst), its RTL, the locked bench
+with coverage and mutants on it (run rtl-1p-a), the comparison with the base
+in every cycle (`tests/compare`), the line buffer's assertions seen failing
+(`tests/linebuf_1p`), the unit test that catches sign-off's survivor
+(`tests/linebuf_units`), the tag fault-injection and four-state runs on the
+derivative's RTL (derivative test plan, `tb/test_plan_1p.rst`). CI runs the
+derivative's lock, design, bench, coverage and mutants and its tests.
+
+Open for release 3.0:
+
+* The derivative's flow (outline, macro column, pin registers, floorplan
+  check, power grid feed points) is not landed, and its global route
+  overflowed in the macro channels (run groute-1p-a). Its clock tree,
+  routing, GDS, views and sign-off have not run. Neither goal
+  (`die_area_um2`, `power_mw`) has been measured by sign-off.
+* The derivative has 6,520 more synthesized cells than the base without
+  buffers and ties, about 5,500 more than the pair registers explain.
+* Gate-level simulation, the scan flush and the four-state check on the
+  derivative's netlists have not run. The kit's 1P model holds `A_DOUT`
+  through writes, so no simulation shows a design that relies on it.
+* The derivative's top repeats the base's top except for the line-buffer
+  slots (`duplicates`), because the base's RTL stays as released.
+* `make signoff` and `make release` build and sign off the base level only.
 
 Closed for release 2.0: the fold of release 1.1 into the RTL, model, bench
 and vectors (run fold-a), the tag fault-injection run on `rtl/`, the
@@ -272,10 +359,12 @@ SRAM's views come from the kit in `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | Does |
 |---|---|
-| `make test` | The test command of continuous integration: model tests, `signoff` lock, design, bench, coverage and mutants, the tag fault-injection run, the flow through placement, the floorplan check, the early sign-off run and the project scripts on the placed database |
+| `make test` | The test command of continuous integration: model tests (with the derivative's comparison, assertion and unit tests), `signoff` lock, design, bench, coverage and mutants on both levels, the tag fault-injection run, the flow through placement, the floorplan check, the early sign-off run and the project scripts on the placed database |
 | `make signoff` | Every stage to GDS and the hand-off views in `build/flow/`, then `signoff run` and the project's checks on the final database and views (several hours) |
 | `make release` | `signoff run --release` on the same build, in `build/signoff_release/` |
-| `make tag-fault` | Tag bits flipped in the line-buffer SRAM model (`tests/fault/`) |
+| `make tag-fault` | Tag bits flipped in the line-buffer SRAM models of both levels (`tests/fault/`) |
+| `make bench-check-1p` | `signoff` lock, design, bench, coverage and mutants on the derivative `velvetleaf_lsc_1p` |
+| `python3 -m pytest -q tests/compare` | The base and the derivative compared port by port in every cycle |
 | `make views` | The flow to the hand-off views only, with their checks |
 | `make place` | The flow through placement |
 | `make scan-flush`, `make xcheck`, `make enable-slack` | One project check on the placed database or the synthesized netlist |
@@ -297,10 +386,11 @@ where compared (release-1 record, section 2.3).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `velvetleaf_lsc` |
-| `tb/` | Testbench and its test plan |
+| `rtl/` | SystemVerilog, one module per file, top `velvetleaf_lsc` (the derivative's top, also module `velvetleaf_lsc`, in `velvetleaf_lsc_1p.sv`) |
+| `designs/` | Design file of the derivative `velvetleaf_lsc_1p` |
+| `tb/` | Testbench, its test plan and the derivative's test plan |
 | `model/` | Bit-exact reference model and the vector generator |
-| `tests/` | Model tests, project-script tests, `cases/` with the project's own test inputs, `fault/` with the tag fault-injection run |
+| `tests/` | Model tests, project-script tests, `cases/` with the project's own test inputs, `fault/` with the tag fault-injection run, `compare/`, `linebuf_1p/` and `linebuf_units/` for the derivative |
 | `constraints/` | SDC of both modes |
 | `flow/` | The team's OpenROAD and Yosys flow under make, timing ECO stage included |
 | `scripts/` | Project checks (floorplan, scan flush, four-state check, enable slack, IR feed points), build comparison, run-table rows, slack correlation, stage and clock power, clock buffer sizing, port timing |
