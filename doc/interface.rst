@@ -177,9 +177,10 @@ The parameters are double-buffered in a *write bank* and an *active bank*.
 * A packet of another length raises the packet fault, and the write bank stays
   incomplete. A pixel beat while a packet is open (after its first beat and
   before its ``raw_tlast``) also ends the packet short.
-* The write bank is locked from each raw frame start until the shadow pipe
-  copies it into the active bank (section 6.3). A configuration beat while the
-  bank is locked raises the packet fault and is discarded.
+* The write bank is locked from each raw frame start that finds it complete
+  until the shadow pipe copies it into the active bank (section 6.3). A
+  configuration beat while the bank is locked raises the packet fault and is
+  discarded.
 * After reset the receiver is not yet synchronized. It treats the first
   configuration beat that it sees as the first beat of a packet. Until one
   packet of exactly 47 beats has ended, a shorter packet is discarded without
@@ -242,10 +243,11 @@ on one side pairs with the next frame on the other side.
 6.2 Frames
 ----------
 
-At each raw frame start the raw side takes ``width`` and ``height`` from the
-write bank and locks it. A raw frame start that finds the write bank
-incomplete disarms the raw side (this follows a packet fault). Each armed raw
-pixel beat is written into the line buffers. Frames are checked in raw order.
+At each raw frame start that finds the write bank complete, the raw side
+takes ``width`` and ``height`` from it and locks it. A raw frame start that
+finds the write bank incomplete disarms the raw side (this follows a packet
+fault). Each armed raw pixel beat is written into the line buffers. Frames
+are checked in raw order.
 
 6.3 Bank copy and priming
 -------------------------
@@ -253,9 +255,11 @@ pixel beat is written into the line buffers. Frames are checked in raw order.
 The shadow pipe copies the write bank into the active bank, and unlocks it,
 when both of these hold: the raw side has started a frame that the shadow pipe
 has not started, and the main side has taken the last beat of every frame that
-the shadow pipe has started. The shadow pipe then fills with the results of
-the new frame as fast as the raw words arrive. The main side takes its
-geometry, tolerances and bucket parameters from the active bank.
+the shadow pipe has started. The copy takes place at the end of cycle
+*t* + 2, where *t* is the cycle of the transfer that makes both conditions
+hold. The shadow pipe then fills with the results of the new frame as fast as
+the raw words arrive. The main side takes its geometry, tolerances and bucket
+parameters from the active bank.
 
 6.4 Checking a beat
 -------------------
@@ -363,12 +367,13 @@ release reads the records of a later one unchanged.
 7.2 Status FIFO and back-pressure
 ---------------------------------
 
-Records wait in a FIFO of 2\ *T* + 2 words (50 words at *T* = 24, the value
-the block is built with), which holds every record of one tile row and the
-frame record. A record is offered to the FIFO when it is made, and is dropped
-whole if fewer than two words are free. A dropped record sets the lost flag,
-which the next record that enters the FIFO carries and then clears, and raises
-the status overflow fault.
+Records wait in a FIFO of 2\ *T* + 2 words, counting those of the record
+being sent on ``sts_tdata`` (50 words at *T* = 24, the value the block is
+built with), which holds every record of one tile row and the frame record.
+A record is offered to the FIFO when it is made, and is dropped whole if fewer
+than two words are free. A dropped record sets the lost flag, which the next
+record that enters the FIFO carries and then clears, and raises the status
+overflow fault.
 
 No record is lost while ``sts_tready`` is low for any stretch that holds the
 records of at most one tile row, provided that the FIFO has emptied before
@@ -384,8 +389,8 @@ The cause bits of word 0 [8:0] are sticky from reset, so once a cause has
 been raised they no longer tell which later frames raised it again. Word 1
 [18:16] of the frame record tells that for the three causes after which
 checking goes on: gross (bit 16), bucket (bit 17) and status overflow
-(bit 18). The causes 2 to 7 get no frame bit, because the records that follow
-them are not specified (section 8).
+(bit 18). The causes 2 to 7 get no frame bit, because the records offered
+after them are not specified (section 8).
 
 * A frame bit is set when its cause is raised after the previous frame record
   entered the status FIFO and before the cycle in which this record is offered.
@@ -399,13 +404,14 @@ them are not specified (section 8).
   bit 18 set.
 * Reset clears the bits.
 
-A cause raised by the last beat of a frame lands in that frame's record. For a
-main transfer in cycle *t*, the compare runs in cycle *t* + 2 and its gross or
-bucket cause is held from cycle *t* + 3, the cycle in which ``fault`` rises.
-The frame's last tile record is offered in cycle *t* + 3 and its frame record
-in cycle *t* + 4, one cycle after the bit is held. A tile record dropped in
-cycle *t* + 3 raises the status overflow cause in that cycle, which the frame
-record of cycle *t* + 4 carries as well.
+A tile record is offered in cycle *t* + 3, where *t* is the main transfer of
+the tile's last beat, and the frame record in *t* + 4. A cause raised by the
+last beat of a frame lands in that frame's record. The compare of a main
+transfer in cycle *t* runs in cycle *t* + 2, and its gross or bucket cause is
+held from cycle *t* + 3, the cycle in which ``fault`` rises, one cycle before
+the frame record is offered. A tile record dropped in cycle *t* + 3 raises
+the status overflow cause in that cycle, which the frame record of cycle
+*t* + 4 carries as well.
 
 8 Faults
 ========
@@ -437,10 +443,13 @@ overflow causes were raised for that frame (section 7.3).
 A line-buffer word whose frame parity or line number has changed since it was
 written raises the tag cause at its first read, and ``fault`` rises 4 cycles
 after the cycle of that read when main transfers take place in that cycle and
-the next, or later when they do not.
+the next, or later when they do not. For the underrun, overrun, raw framing,
+main framing and packet causes, ``fault`` rises 2 cycles after the transfer
+that raises the cause, and for the status overflow cause 1 cycle after the
+dropped record is offered.
 
-After one of the causes 2 to 7 has been raised, the status records that
-follow are not specified, but ``fault`` stays high and the cause bits are
+After one of the causes 2 to 7 has been raised, the status records offered
+after it are not specified, but ``fault`` stays high and the cause bits are
 kept. After a gross, bucket or status overflow fault, checking and reporting
 go on as before.
 
@@ -457,7 +466,7 @@ or resource.
    * - Requests
      - Outcome
    * - Line-buffer port A write and port B read on the same macro and address
-     - Never happens. A word is read only after the cycle in which it was written, and a line is overwritten only after its last read. An assertion in the SRAM wrapper states this.
+     - Never happens within the rules of section 4. A word is read only after the cycle in which it was written, and a line is overwritten only after its last read. After an overrun it can, and the assertion in the SRAM wrapper then fails.
    * - Port A and port B on different addresses of one macro
      - The order is free. The macro serves both in the same cycle. On ``velvetleaf_lsc_1p`` this pair of requests is the next row.
    * - ``velvetleaf_lsc_1p``: raw-side write and prefetch read on one single-port macro in one cycle
@@ -486,9 +495,10 @@ or resource.
 synchronizer, which ``test_mode`` bypasses. The block has one clock and one
 reset domain. While the internal reset is asserted, no tap transfer is taken,
 ``sts_tvalid`` is low and ``fault`` is low. A reset clears every fault cause
-and the frame cause bits, the bucket, the status FIFO (records not yet sent are lost), the tile counts,
-the arming of both sides and the packet receiver's synchronization, and puts
-both banks at their reset values with the write bank incomplete. The first
+and the frame cause bits, the bucket, the status FIFO (records not yet sent
+are lost) and its lost flag, the tile counts, the arming of both sides and
+the packet receiver's synchronization, and puts both banks at their reset
+values with the write bank incomplete. The first
 cycle after the internal reset ends is an ordinary cycle: a transfer in it is
 taken.
 

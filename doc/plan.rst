@@ -226,9 +226,11 @@ line sequence *s* − 5 or earlier (it would overwrite line *s* − 6, which tha
 position still needs as its line above, or below at the top border). When the
 shadow pipe has read every position of its frame, the oldest position not yet
 read is line 0 of the next raw frame. A position is read only after the cycle
-in which its words were written, so port A and port B of one macro never meet
-on one address in the same cycle, which matters because the macro has no
-conflict handling. An assertion in ``lsc_sram_2p`` states it.
+in which its words were written, so within the stream timing rules
+(interface specification, section 4) port A and port B of one macro never
+meet on one address in the same cycle, which matters because the macro has
+no conflict handling. An assertion in ``lsc_sram_2p`` states it. After an
+overrun they can meet, and the assertion then fails.
 
 4.4 Frame start and priming
 ---------------------------
