@@ -121,7 +121,23 @@ route, was identical to run release-2.0e's build at every one of those
 stages (``scripts/compare_builds.py``, ``COMPARE IDENTICAL``). The scripts
 changed after that build, and the base has not been compared again.
 
-6 Open
+6 Size check at the planned size
+================================
+
+The locked limits of both levels now give the planned size as the
+specification's 31,000 cells, so the size check bounds the synthesized
+cells, buffers and ties aside, at 46,500. Runs size-a and size-1p-a
+(``signoff run ... --only size``) judged the netlists that the flow
+synthesized from the RTL of commit f0564d4, at 4 threads for the base and
+8 for the derivative, whose flow settings are not yet committed::
+
+   velvetleaf_lsc     pass cells: 26614 cells (at most 46500), buffers and ties aside; 31000 planned
+   velvetleaf_lsc_1p  pass cells: 33134 cells (at most 46500), buffers and ties aside; 31000 planned
+
+Both netlists have the cell counts of section 3, so the synthesis of both
+levels repeats exactly.
+
+7 Open
 ======
 
 The derivative's flow is not landed. Its global route, clock tree,

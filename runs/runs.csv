@@ -89,3 +89,5 @@ release-2.0e,final,24,0.352,0.000,0.068,n/a,n/a,34264,56.17,3deae70
 place-1p-a,place,24,-2.837,-276.599,-0.217,n/a,n/a,40031,57.72,uncommitted
 place-1p-b,synth,24,n/a,n/a,n/a,n/a,n/a,41601,52.02,uncommitted
 place-1p-b,place,24,-0.030,-0.037,-0.233,n/a,n/a,39588,57.41,uncommitted
+size-a,synth,24,n/a,n/a,n/a,n/a,n/a,28424,n/a,f0564d4
+size-1p-a,synth,24,n/a,n/a,n/a,n/a,n/a,41601,n/a,f0564d4

@@ -5,7 +5,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 31000
 
 [limits]
 ir_drop_pct = 3.0

@@ -180,8 +180,10 @@ The figures so far are below, beside release 2.0's.
 The derivative synthesizes to 6,520 more cells than the base without
 buffers and ties, against about 1,000 expected for the pair registers
 (design plan, section 8). The cause has not been traced yet. The planned
-size of the derivative is about 40,000 placed cells, under the locked
-ceiling of 64,000.
+size of both levels is the specification's 31,000 cells, and the size check
+bounds the synthesized cells, buffers and ties aside, at 46,500: the base
+has 26,614 and the derivative 33,134 (runs size-a and size-1p-a, commit
+f0564d4).
 
 ## Targets and results
 
@@ -295,11 +297,6 @@ Open and not checked:
 * After routing, the flow counts a few nets at nine loads against Liberty's
   fanout limit of 8, from antenna diodes. Sign-off counts the diodes as
   capacitance and not as fanout, and its electrical check passes.
-* The limits' planned size is 62,000 cells, twice the requirements' figure
-  of about 31,000. The size check bounds the synthesized cells at 1.5 times
-  the planned figure, so it passes on the block but does not hold it near
-  31,000. No row can stand in signoff/pending for it, because nothing fails
-  under it.
 * The SRAMs are black boxes to DRC and LVS, which check only their edges
   and connections. Paths into and out of them rest on the kit's Liberty
   model.
