@@ -620,9 +620,12 @@ specification leaves unspecified may differ.
 8.6 Assertions
 --------------
 
-The derivative's line buffer asserts, in every simulation, that a queued
-write never waits more than three cycles, that the queue never overflows, and
-that a macro never gets a read and a write at one edge.
+The derivative's line buffer asserts, in every simulation with ``scan_en``
+low, that a queued write never waits more than three cycles, that the queue
+never overflows, and that a macro never gets a read and a write at one edge.
+They are not judged while ``scan_en`` is high, because the chains then load
+the queue at random. A capture cycle that starts from shifted-in state,
+without a reset in between, is judged and can fail them.
 
 8.7 Clocking
 ------------

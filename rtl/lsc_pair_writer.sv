@@ -228,9 +228,12 @@ module lsc_pair_writer (
     assign waited[0] = wait_cycles[0] == 2'd3;
     assign waited[1] = wait_cycles[1] == 2'd3;
 
+    // Not judged while shifting, when the chains load the queue at random
     always @(posedge clk) begin
-        queue_wait: assert (!(|(stay & waited)));
-        queue_overflow: assert (!(push && stay[0] && stay[1]));
+        if (!scan_en) begin
+            queue_wait: assert (!(|(stay & waited)));
+            queue_overflow: assert (!(push && stay[0] && stay[1]));
+        end
     end
 
 endmodule

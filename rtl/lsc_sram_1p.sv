@@ -223,8 +223,11 @@ module lsc_sram_1p (
     // Port collision
     // ------------------------------------------------------------------
 
+    // Not judged while shifting, when the chains load the queue at random
     always @(posedge clk) begin
-        port_collision: assert (!(read_now && write_grant));
+        if (!scan_en) begin
+            port_collision: assert (!(read_now && write_grant));
+        end
     end
 
 endmodule

@@ -65,9 +65,34 @@ threads. The table below gives its synthesis beside release 2.0's.
    Area                        472,697 um2           617,524 um2
    ==========================  ====================  ====================
 
-The pair registers, queue and half-word register add 419 flops, but the
-logic without buffers grows by 6,520 cells, far more than their selects
-explain. The cause has not been traced.
+The pair registers, queue and half-word register add 419 flops, and the
+logic without buffers grows by 6,520 cells. Run hier-1p-a traced the growth
+to the single-port wrapper. It synthesized both tops and the three
+line-buffer modules alone to generic gates (Yosys ``synth`` and ``abc -g
+AND,NAND,OR,NOR,XOR,XNOR,MUX``, RTL of commit 036db87), which keeps each
+module's count apart from the flow's mapping.
+
+.. table:: Generic cells by module (run hier-1p-a)
+
+   ===================  ===========  ========  ============
+   Module               Cells        Flops     Multiplexers
+   ===================  ===========  ========  ============
+   ``lsc_sram_2p``      79           74        0
+   ``lsc_sram_1p``      830          109       342
+   ``lsc_pair_writer``  464          215       81
+   Base top             29,205       5,370     539
+   Derivative top       34,303       5,789     2,620
+   ===================  ===========  ========  ============
+
+Six ``lsc_sram_1p`` in the place of six ``lsc_sram_2p`` and the pair writer
+give 6 x (830 - 79) + 464 = 4,970 of the 5,098 generic cells between the
+tops. Each single-port wrapper selects its macro's input word from the two
+queue entries (75 multiplexers), loads its read register from ``A_DOUT`` or
+keeps it and updates either half from a landing write (128), and forwards a
+beat from the queue or the half-word register into its beat register, with
+the compares of word addresses that decide both. That is the design of
+section 8, and no logic beyond it was found. The mapped netlist counts these
+selects as more cells than the generic one (6,520 against 5,098).
 
 The floorplan stage logged::
 
@@ -137,10 +162,32 @@ synthesized from the RTL of commit f0564d4, at 4 threads for the base and
 Both netlists have the cell counts of section 3, so the synthesis of both
 levels repeats exactly.
 
-7 Open
+7 Line-buffer assertions in scan shift
+======================================
+
+With ``scan_en`` and ``test_mode`` high every clock gate is open, and random
+tap inputs fill the write queue in ways that functional traffic never does.
+The assertions of ``lsc_pair_writer`` and ``lsc_sram_1p`` were judged in
+every cycle, so a simulation that took the block through scan shift could
+stop on them while the design did all that it must. The scan-shift test of
+``tests/linebuf_1p`` (40 seeds of 3,000 shift cycles between clean frames)
+on the RTL of commit 036db87 gave::
+
+   AssertionError: 12 of 40 seeds failed:
+   seed 12: queue_wait failed in shift cycle 32
+   seed 25: queue_wait failed in shift cycle 7
+   seed 39: queue_wait failed in shift cycle 87
+
+The three assertions are now judged only while ``scan_en`` is low, and the
+same test passes on all 40 seeds, with the condition still held in the
+same 12 seeds and cycles. A capture cycle that follows a shift without a
+reset judges them on the shifted-in state: in a scratch copy of the bench,
+``queue_wait`` failed in 7 of 160 such runs. Assertions are not
+synthesized, so no layout run was needed.
+
+8 Open
 ======
 
 The derivative's flow is not landed. Its global route, clock tree,
 routing, GDS, views and sign-off have not run, nor the gate-level, scan and
-four-state checks on its netlists. The extra cells of section 3 are not
-explained.
+four-state checks on its netlists.

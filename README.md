@@ -164,10 +164,11 @@ The figures so far are below, beside release 2.0's.
 
 | Figure | Release 2.0 (run release-2.0e) | Derivative |
 |---|---|---|
-| Locked bench | 15 of 15 | 15 of 15 (run rtl-1p-a) |
-| Coverage, lines / branches | 558 of 558 / 198 of 198 | 632 of 632 / 249 of 250 (run rtl-1p-a) |
-| Mutants, all / control | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (run rtl-1p-a; the survivor is caught by `tests/linebuf_units`) |
+| Locked bench | 15 of 15 | 15 of 15 (run rtl-1p-b) |
+| Coverage, lines / branches | 558 of 558 / 198 of 198 | 634 of 634 / 251 of 254 (run rtl-1p-b; the bench never raises `scan_en`) |
+| Mutants, all / control | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (run rtl-1p-b; the survivor is caught by `tests/linebuf_units`) |
 | Comparison with the base, every port in every cycle | | 17 of 17 scenarios equal (`tests/compare`) |
+| Line-buffer assertions through 3,000 shift cycles | | 40 of 40 seeds pass (`tests/linebuf_1p`); 12 of 40 failed with the assertions judged in shift |
 | Synthesized cells (without buffers and ties) | 28,424 (26,614) | 41,601 (33,134) (run place-1p-b) |
 | Synthesized cell area | 472,697 um2 | 617,524 um2, 534,477 um2 without buffers and ties (run place-1p-b) |
 | Flops / clock gates | 5,370 / 141 | 5,789 / 156 (run place-1p-b) |
@@ -178,8 +179,11 @@ The figures so far are below, beside release 2.0's.
 | Global route | no overflow | overflow in the macro channels, run groute-1p-a stopped after 37 extra iterations |
 
 The derivative synthesizes to 6,520 more cells than the base without
-buffers and ties, against about 1,000 expected for the pair registers
-(design plan, section 8). The cause has not been traced yet. The planned
+buffers and ties. Run hier-1p-a traced them to the single-port wrapper's
+selects (input word from the two queue entries, read register load and
+update, beat forwarding), 830 generic cells a macro against 79 for the
+two-port wrapper, and the pair writer's 464 (release 3.0 record,
+section 3). The planned
 size of both levels is the specification's 31,000 cells, and the size check
 bounds the synthesized cells, buffers and ties aside, at 46,500: the base
 has 26,614 and the derivative 33,134 (runs size-a and size-1p-a, commit
@@ -229,9 +233,10 @@ runs release-1.0 and release-1.1b.
 Release 3.0 is in progress. Closed so far: the derivative's specification
 (design plan, section 8; the interface specification's collision table),
 review rows R3-1 to R3-3 (doc/design_review.rst), its RTL, the locked bench
-with coverage and mutants on it (run rtl-1p-a), the comparison with the base
+with coverage and mutants on it (run rtl-1p-b), the comparison with the base
 in every cycle (`tests/compare`), the line buffer's assertions seen failing
-(`tests/linebuf_1p`), the unit test that catches sign-off's survivor
+and judged only with `scan_en` low, which a scan-shift run of 40 seeds holds
+to (`tests/linebuf_1p`), the unit test that catches sign-off's survivor
 (`tests/linebuf_units`), the tag fault-injection and four-state runs on the
 derivative's RTL (derivative test plan, `tb/test_plan_1p.rst`). CI runs the
 derivative's lock, design, bench, coverage and mutants and its tests.
@@ -243,11 +248,12 @@ Open for release 3.0:
   overflowed in the macro channels (run groute-1p-a). Its clock tree,
   routing, GDS, views and sign-off have not run. Neither goal
   (`die_area_um2`, `power_mw`) has been measured by sign-off.
-* The derivative has 6,520 more synthesized cells than the base without
-  buffers and ties, about 5,500 more than the pair registers explain.
 * Gate-level simulation, the scan flush and the four-state check on the
   derivative's netlists have not run. The kit's 1P model holds `A_DOUT`
   through writes, so no simulation shows a design that relies on it.
+* A capture cycle right after a shift, with no reset in between, judges
+  the line buffer's assertions on the shifted-in state and can fail them in
+  RTL simulation (7 of 160 scratch runs, derivative test plan, section 7).
 * The derivative's top repeats the base's top except for the line-buffer
   slots (`duplicates`), because the base's RTL stays as released.
 * `make signoff` and `make release` build and sign off the base level only.
