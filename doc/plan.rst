@@ -644,17 +644,45 @@ forwarding select, since the read path keeps about 2 ns after access.
 8.8 Floorplan
 -------------
 
-The outline follows the rules of section 6: 52% starting utilization counted
-as the synthesized standard-cell area plus the SRAM area over the core area,
-a core 1.6 times as high as wide with the long edge west, the tap pins on the
-west edge in the base's order and the other pins on the north edge. With
-about 0.49 mm2 of cells and 0.90 mm2 of SRAM, the core is expected at about
-1,293 x 2,069 um and the die at about 2.75 mm2. The first arrangement of the
-macros is a column of three back-to-back pairs against the east edge, each
-pair's pin rows facing one channel that opens west to the logic. The logic
-takes the western strip of about 500 um and the band that the column leaves,
-the raw-side units low near the raw tap pins, the prefetch pipe beside the
-channels, and compare, accumulators and report in the north. The power grid,
-pins and clock tree are built by the base's scripts, which find their objects
-by query. The outline is fixed in the flow configuration and here once the
-derivative's first full pass is done.
+The outline follows the rules of section 6. At ``TILES_PER_ROW`` = 24 the
+floorplan stage gives the outline below (run pass-1p-a), which is fixed in
+the flow settings of the derivative.
+
+.. table:: Derivative outline at T = 24
+
+   ===============================  ==========================
+   Figure                           Value
+   ===============================  ==========================
+   Die                              1332.96 x 2124.36 um
+   Die area                         2,831,687 um2
+   Core                             1312.80 x 2101.68 um
+   Core area                        2,759,086 um2
+   Synthesized cell area            534,546 um2
+   SRAM area, six macros            900,614 um2
+   Utilization at floorplan         52.02%
+   Core aspect (height / width)     1.601
+   ===============================  ==========================
+
+The single-port macros are 784.48 um wide and 191.34 um high, with every
+signal pin on one long edge. They stand in a column flush with the east and
+south edges, as three back-to-back pairs 3.78 um apart, each pair's pin rows
+facing one channel that opens west. The column takes the whole core height,
+so each channel is (2,101.68 - 6 x 191.34 - 2 x 3.78) / 3 = 315.36 um high,
+and the logic takes the 528.32 um strip west of the column.
+
+Soft blockages keep global placement out of the channels, whose rows take
+the cells that serve one macro. The read data registers and the selects
+between ``A_DOUT`` and them move to the macro's pin row, with every cell up to
+12 levels back from the macro's inputs whose loads all lie at that macro
+(the macro's own select of the two queue entries), 5,674 cells in run
+pass-1p-a. A net whose loads lie in more than one channel, such as the
+queue entries and the half-word register, gets a buffer in each channel
+level with its loads there (845 buffers on 285 nets), so that its tree does
+not cross over the macros, which leave no Metal2 or Metal4 to signals. The
+raw tap pins start on the west edge level with the middle of the lowest
+channel, the main tap pins are in the north half, and the other pins are on
+the north edge, as on the base.
+
+All traffic between the south and the north of the logic crosses the strip,
+so global routing keeps 45% of Metal2 (the base keeps 35%), and the
+placement target density is 0.65 of the strip.

@@ -6,7 +6,10 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT     := $(abspath $(FLOW_DIR)/..)
 
-include $(FLOW_DIR)/config.mk
+# A derivative level names its own settings, which include these, and its
+# own build folder (make CONFIG=config_1p.mk)
+CONFIG ?= config.mk
+include $(FLOW_DIR)/$(CONFIG)
 
 BUILD  ?= build/flow
 B       = $(ROOT)/$(BUILD)
@@ -44,8 +47,8 @@ $(STAMPS)/%.settings: FORCE
 SETTINGS_synth     = TOP TILES_PER_ROW SYNTH_ARGS ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF \
                      SYNTH_DONT_USE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
                      SLOW_CELL_LIB SLOW_MACRO_LIBS RTL_FILES
-SETTINGS_floorplan = PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT SOUTH_CHANNEL \
-                     COLUMN_CHANNEL PAIR_GAP MACRO_HALO WEST_PIN_LAYER WEST_PIN_PITCH \
+SETTINGS_floorplan = PLACE_SITE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT SOUTH_ROW SOUTH_CHANNEL \
+                     COLUMN_PAIRS COLUMN_CHANNEL CHANNEL_RESERVE PAIR_GAP MACRO_HALO WEST_PIN_LAYER WEST_PIN_PITCH \
                      NORTH_PIN_LAYER NORTH_PIN_PITCH PIN_LENGTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      MACRO_MASTER TECH_LEF CELL_LEF MACRO_LEFS FLOW_SDC
 SETTINGS_scan      = SCAN_ENABLE_PORT RESET_PORT
@@ -54,7 +57,7 @@ SETTINGS_place     = PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_PORT \
                      TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT TIE_SEPARATION TIE_MAX_FANOUT TIE_MAX_SPAN \
                      SLEW_MARGIN CAP_MARGIN \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_SDC DONT_USE_CELLS MACRO_MASTER \
-                     BEAT_REGISTERS ADVANCE_NETS
+                     BEAT_REGISTERS ADVANCE_NETS SRAM_FANIN_DEPTH CLOCK_GATE_CELL CHANNEL_BUFFER MACRO_HALO
 SETTINGS_cts       = CLOCK_GATE_CELL CLOCK_FANOUT CLOCK_LEAF_BUFFER CLOCK_BRANCH_BUFFER CLOCK_TREE_BUFFER \
                      CLOCK_ROOT_BUFFER CLOCK_BUFFER_DISTANCE CLOCK_LEAF_SPAN CLOCK_TAP_SIZE \
                      SRAM_CLOCK_BUFFER SRAM_CLOCK_DISTANCE SRAM_TRUNK_OFFSET SRAM_CHANNEL_SPAN \
@@ -296,14 +299,14 @@ $(VIEWS_DIR)/check/%.rpt: $(VIEWS_DIR)/%/summary.rpt $(VIEWS_DIR)/$(TOP).v $(VIE
 # The abstract held to the floorplan's pin sides and layers
 $(VIEWS_DIR)/check/abstract.rpt: $(VIEWS_DIR)/$(TOP).lef $(PLACE_ODB) $(call stamp,scripts/check_floorplan.py)
 	@mkdir -p $(@D)
-	cd $(ROOT) && openroad -no_splash -exit -python scripts/check_floorplan.py \
+	cd $(ROOT) && openroad -no_splash -exit -python scripts/check_floorplan.py --config flow/$(CONFIG) --level $(LEVEL) \
 	    --floorplan $(BUILD)/floorplan/$(TOP).odb --placed $(PLACE_ODB) --lef $(VIEWS_DIR)/$(TOP).lef > $@.new \
 	    || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@grep '^check_floorplan:' $@
 
 check-floorplan: $(PLACE_ODB)
-	cd $(ROOT) && openroad -no_splash -exit -python scripts/check_floorplan.py \
+	cd $(ROOT) && openroad -no_splash -exit -python scripts/check_floorplan.py --config flow/$(CONFIG) --level $(LEVEL) \
 	    --floorplan $(BUILD)/floorplan/$(TOP).odb --placed $(PLACE_ODB)
 
 # ======================================================================
@@ -311,8 +314,9 @@ check-floorplan: $(PLACE_ODB)
 # ======================================================================
 
 # The OpenROAD GUI runs headless on Qt's offscreen platform
-LAYOUT_IMAGE = doc/layout_placed.png
-IMAGE_WIDTH  = 480
+LAYOUT_IMAGE ?= doc/layout_placed.png
+ROUTED_IMAGE ?= doc/layout_routed.png
+IMAGE_WIDTH  ?= 480
 
 image: $(PLACE_ODB) $(FLOW_DIR)/layout_image.tcl
 	cd $(ROOT) && IMAGE_INPUT=$(PLACE_ODB) IMAGE_OUTPUT=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
@@ -322,10 +326,10 @@ image: $(PLACE_ODB) $(FLOW_DIR)/layout_image.tcl
 
 # Routed block before fill, so the picture shows the wiring and not fill cells
 image-routed: $(ECO_ODB) $(FLOW_DIR)/layout_image.tcl
-	cd $(ROOT) && IMAGE_INPUT=$(ECO_ODB) IMAGE_OUTPUT=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	cd $(ROOT) && IMAGE_INPUT=$(ECO_ODB) IMAGE_OUTPUT=$(ROUTED_IMAGE) QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/eco/image.log \
 	    flow/layout_image.tcl
-	cd $(ROOT) && convert doc/layout_routed.png -resize 360x -colors 64 doc/layout_routed.png
+	cd $(ROOT) && convert $(ROUTED_IMAGE) -resize 360x -colors 64 $(ROUTED_IMAGE)
 
 clean:
 	rm -rf $(B)

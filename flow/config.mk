@@ -8,12 +8,17 @@
 # ======================================================================
 
 TOP                    =  velvetleaf_lsc
+LEVEL                  =  velvetleaf_lsc
 DESIGN_JSON            ?= design.json
 THREADS                ?= 7
 
 PLATFORM_DIR           =  $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR               =  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACRO_MASTER           =  RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# Read port of the macro, for the reports
+SRAM_READ_DATA         =  B_DOUT*
+SRAM_READ_ENABLES      =  B_MEN B_REN
 
 TECH_LEF               =  $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF               =  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -58,8 +63,17 @@ CORE_MARGIN            =  10
 # aspect above gave it; base-layer re-spins keep it.
 CORE_WIDTH             =  1567.68
 CORE_HEIGHT            =  2509.92
+
+# Macros side by side on the south edge, and facing pairs in the column
+# above them against the east edge
+SOUTH_ROW              =  2
 SOUTH_CHANNEL          =  80
+COLUMN_PAIRS           =  2
 COLUMN_CHANNEL         =  160
+
+# Depth in front of each pin row kept free of logic, or the whole channel
+# where empty
+CHANNEL_RESERVE        =
 MACRO_HALO             =  5
 
 # The SRAM layout has Metal2 and NWell shapes 0.03 um inside its edge, so
@@ -101,6 +115,14 @@ TOPMETAL1_PITCH        =  75.6
 # spot that global routing passed only by detours of several times the
 # net's span, so the target leaves room for their wiring.
 PLACE_DENSITY          =  0.45
+
+# Levels of logic that serves only one SRAM and moves to its pins with
+# the registers. The wrapper's own registers drive and take the pins.
+SRAM_FANIN_DEPTH       =  0
+
+# Buffer at each channel mouth for the loads of a net that reaches more
+# than one channel, or none
+CHANNEL_BUFFER         =
 
 # One tie for each load during global placement, then shared by up to
 # eight loads within a half-perimeter of TIE_MAX_SPAN um

@@ -26,28 +26,52 @@ SRAM_READ_ENABLES      =  A_MEN A_REN
 CORE_WIDTH             =  1312.80
 CORE_HEIGHT            =  2101.68
 
-# No south row: three pairs stand in one column from the south edge
+# No south row: three pairs stand in one column from the south edge, and
+# the channels take the rest of the core height
 SOUTH_ROW              =  0
 SOUTH_CHANNEL          =  0
 COLUMN_PAIRS           =  3
-COLUMN_CHANNEL         =  200
+COLUMN_CHANNEL         =  315.36
 
 # ======================================================================
 # Placement
 # ======================================================================
 
-# The scan netlist with a tie for each load fills about 48% of the core
-# outside the macros, keep-outs and channels (30% in the base), so the
-# target leaves about 15% above that for the routability-driven spreading.
-PLACE_DENSITY          =  0.55
+# Global placement sees only the western strip, which the scan netlist
+# with a tie for each load fills to 59% (650,566 um2 in 1.105 mm2), so the
+# target leaves about 10% above that for the routability-driven
+# spreading. The cells of the pin rows then leave the strip for the
+# channels.
+PLACE_DENSITY          =  0.65
+
+# The pair writer's queue is shared by the six macros, so each data input
+# is driven by its macro's own select of the two entries (three gates
+# deep, and a fourth decodes the select), and the read registers take
+# forwarded beats through compares and selects of their own. Every cell
+# whose loads all lie at one macro goes to its pins, which twelve levels
+# take in full (3,141 cells in the first netlist).
+SRAM_FANIN_DEPTH       =  12
+
+# The queue and half-word register reach all three channels
+CHANNEL_BUFFER         =  sg13g2_buf_4
 
 # ======================================================================
 # Clock tree
 # ======================================================================
 
 # Pin fronts of one pair are COLUMN_CHANNEL apart, those of two pairs
-# about 386 um
-SRAM_CHANNEL_SPAN      =  300
+# 386.46 um
+SRAM_CHANNEL_SPAN      =  350
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# All traffic between the north and south of the logic crosses the 528 um
+# strip west of the column. At the base's 0.65 on Metal2, global route
+# left about 1,320 upright tracks across the strip beside the top of the
+# lowest channel, which 1,341 nets crossed, so Metal2 gives up less.
+METAL2_ADJUSTMENT      =  0.55
 
 # ======================================================================
 # Layout pictures

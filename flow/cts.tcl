@@ -17,17 +17,27 @@ set report_dir $::env(REPORT_DIR)
 # ======================================================================
 
 # The SRAM clock pins leave clk here and get a trunk of their own below,
-# which clocks them ahead of the registers.
-set sram_pins {}
+# which clocks them ahead of the registers. Each macro's entry holds the
+# macro and its pins on clk.
+set clk_net [$block findNet clk]
+set sram_clocks {}
+set sram_clock_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} {
         continue
     }
-    foreach name {A_CLK B_CLK} {
-        set iterm [$inst findITerm $name]
-        $iterm disconnect
-        lappend sram_pins $iterm
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clk_net} {
+            $iterm disconnect
+            lappend pins $iterm
+            set name [[$iterm getMTerm] getName]
+            if {$name ni $sram_clock_names} {
+                lappend sram_clock_names $name
+            }
+        }
     }
+    lappend sram_clocks [list $inst $pins]
 }
 
 # ======================================================================
@@ -52,7 +62,6 @@ set width    [expr {int($::env(CLOCK_LEAF_SPAN) * $dbu)}]
 set leaf     $::env(CLOCK_LEAF_BUFFER)
 set branch   $::env(CLOCK_BRANCH_BUFFER)
 set upper    $::env(CLOCK_TREE_BUFFER)
-set clk_net  [$block findNet clk]
 
 proc sinks_of {net} {
     set points {}
@@ -140,20 +149,23 @@ puts [format "cts: H-tree of depth %d, %d local levels, %d gates and stand-ins" 
 # allows, because the registers' insertion must exceed its delay by the
 # macros' input hold.
 set trunk_x 0
-foreach {a_pin b_pin} $sram_pins {
-    set trunk_x [expr {max($trunk_x, [[[$a_pin getInst] getBBox] xMin])}]
+foreach entry $sram_clocks {
+    set trunk_x [expr {max($trunk_x, [[[lindex $entry 0] getBBox] xMin])}]
 }
 set trunk_x [expr {$trunk_x - int($::env(SRAM_TRUNK_OFFSET) * $dbu)}]
 
 # Macro pin fronts, grouped into channels by height
 set fronts {}
-foreach {a_pin b_pin} $sram_pins {
-    set macro     [$a_pin getInst]
+foreach entry $sram_clocks {
+    lassign $entry macro pins
     set macro_box [$macro getBBox]
-    lassign [pin_point $a_pin] ax ay
-    lassign [pin_point $b_pin] bx by
-    set y [expr {$ay > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? [$macro_box yMax] : [$macro_box yMin]}]
-    lappend fronts [list [expr {($ax + $bx) / 2}] $y $a_pin $b_pin]
+    set x_sum 0
+    foreach pin $pins {
+        lassign [pin_point $pin] px py
+        incr x_sum $px
+    }
+    set y [expr {$py > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? [$macro_box yMax] : [$macro_box yMin]}]
+    lappend fronts [list [expr {$x_sum / [llength $pins]}] $y $pins]
 }
 set channels {}
 set channel  {}
@@ -198,14 +210,15 @@ set index 0
 foreach channel $channels {
     set channel_y [lindex [centre $channel] 1]
     foreach front $channel {
-        lassign $front x y a_pin b_pin
+        lassign $front x y pins
         set nearest [lindex [lsort -integer -index 0 [lmap node $trunk {
             list [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $channel_y)}] [lindex $node 2]
         }]] 0 1]
         set end [add_clock_buffer sram_clock_end_$index $::env(SRAM_CLOCK_BUFFER) $x $channel_y]
         [$end findITerm A] connect $nearest
-        $a_pin connect [[$end findITerm X] getNet]
-        $b_pin connect [[$end findITerm X] getNet]
+        foreach pin $pins {
+            $pin connect [[$end findITerm X] getNet]
+        }
         incr index
     }
 }
@@ -292,7 +305,7 @@ proc clock_report {file} {
             [expr {1e9 * ([lindex $values end] - [lindex $values 0])}]]
     }
     set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(MACRO_MASTER)" *] \
-        -filter "name == A_CLK || name == B_CLK"]
+        -filter [join [lmap name $::sram_clock_names {string cat "name == " $name}] " || "]]
     foreach pin $macro_pins {
         set arrival [get_property $pin arrival_max_rise]
         puts $channel [format "%-52s arrival %.3f ns  ahead of the mean by %.3f ns" \

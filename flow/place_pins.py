@@ -90,13 +90,22 @@ def place(names, layer_name, edge, start, pitch):
 
 west_layer = os.environ["WEST_PIN_LAYER"]
 west_pitch = to_dbu(float(os.environ["WEST_PIN_PITCH"]))
-macro_height = max(inst.getMaster().getHeight() for inst in block.getInsts()
-                   if fnmatch.fnmatch(inst.getMaster().getName(), os.environ["MACRO_MASTER"]))
-south_channel = to_dbu(float(os.environ["SOUTH_CHANNEL"]))
+macros = [inst for inst in block.getInsts()
+          if fnmatch.fnmatch(inst.getMaster().getName(), os.environ["MACRO_MASTER"])]
 
-# Raw pins start level with the channel above the south SRAM row
+
+def faces_north(inst):
+    box = inst.getBBox()
+    pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
+    return sum(pin.yMin() + pin.yMax() for pin in pins) / (2 * len(pins)) > (box.yMin() + box.yMax()) / 2
+
+
+# Raw pins start level with the middle of the lowest channel that SRAM
+# pins face
+lowest = min(inst.getBBox().yMax() for inst in macros if faces_north(inst))
+above = min(inst.getBBox().yMin() for inst in macros if inst.getBBox().yMin() >= lowest)
 raw = expand(RAW_GROUP, descending=False)
-raw_start = core.yMin() + macro_height + south_channel // 2
+raw_start = (lowest + above) // 2
 raw_end = place(raw, west_layer, "W", raw_start, west_pitch)
 
 # Main pins are centred in the north half
@@ -110,8 +119,7 @@ main_end = place(main, west_layer, "W", main_start, west_pitch)
 
 north_layer = os.environ["NORTH_PIN_LAYER"]
 north_pitch = to_dbu(float(os.environ["NORTH_PIN_PITCH"]))
-logic_east = max(inst.getBBox().xMin() for inst in block.getInsts()
-                 if fnmatch.fnmatch(inst.getMaster().getName(), os.environ["MACRO_MASTER"]))
+logic_east = max(inst.getBBox().xMin() for inst in macros)
 
 # Centred over the logic west of the SRAM column
 north = expand(NORTH_GROUP, descending=True)

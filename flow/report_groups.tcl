@@ -64,7 +64,8 @@ foreach {title filter} $groups {
 
 # Setup of the enable network is in stall_enable.rpt
 set gates        [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "name == GATE"]
-set read_enables [get_pins -of_objects $macros -filter "name == B_MEN || name == B_REN"]
+set read_enables [get_pins -of_objects $macros \
+    -filter [join [lmap name $::env(SRAM_READ_ENABLES) {string cat "name == " $name}] " || "]]
 group_heading $channel "Clock-gate and SRAM read enables, hold"
 close $channel
 report_checks -path_delay min -to [concat $gates $read_enables] -group_path_count 10 -endpoint_path_count 1 \

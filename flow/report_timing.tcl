@@ -81,7 +81,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # ======================================================================
 
 set macros [get_cells -filter "ref_name == $::env(MACRO_MASTER)" *]
-set read_data [get_pins -of_objects $macros -filter "direction == output && name =~ B_DOUT*"]
+set read_data [get_pins -of_objects $macros -filter "direction == output && name =~ $::env(SRAM_READ_DATA)"]
 report_checks -path_delay max -scenes $scene -from $read_data -group_path_count 1000 \
     -endpoint_path_count 1 -format end -digits 3 > $report_dir/sram_read.rpt
 report_checks -path_delay max -scenes $scene -from $read_data -fields $fields \
@@ -118,7 +118,8 @@ report_checks -path_delay max -scenes $scene -through $advance -group_path_count
 
 # Synthesis keeps the names of only some advance nets, so the enables
 # themselves are reported too: every clock-gate and SRAM read enable.
-set read_enables [get_pins -of_objects $macros -filter "name == B_MEN || name == B_REN"]
+set read_enables [get_pins -of_objects $macros \
+    -filter [join [lmap name $::env(SRAM_READ_ENABLES) {string cat "name == " $name}] " || "]]
 heading $enable_report "Every clock-gate enable and SRAM read enable ([llength $gates] gates)"
 report_checks -path_delay max -scenes $scene -to [concat $gates $read_enables] \
     -group_path_count 1000 -endpoint_path_count 1 -format end -digits 3 >> $enable_report

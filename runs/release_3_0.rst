@@ -140,11 +140,19 @@ iterations. It is not judged further here.
 5 Base level
 ============
 
-A build of the base with the uncommitted flow scripts of section 3, through
-synthesis, floorplan, scan, power grid, placement, clock tree and global
-route, was identical to run release-2.0e's build at every one of those
-stages (``scripts/compare_builds.py``, ``COMPARE IDENTICAL``). The scripts
-changed after that build, and the base has not been compared again.
+The flow's scripts now serve both levels, each from its own settings. Run
+base-check-a built the base with the scripts of the flow's landing commit
+and, beside it, with the released scripts (commit 25e0947), both at 4
+threads, and compared them with ``scripts/compare_builds.py``::
+
+   synth            same     181481 lines, 072d4d5f2b527863
+   place            same     129832 lines, 983bf8d0b3db9417
+   groute           same     135602 lines, d5bbb4aa973dd23e
+   COMPARE IDENTICAL
+
+Every stage from synthesis through global route was identical. The empty
+``CHANNEL_RESERVE`` setting was added after that build and leaves the
+base's blockages as they were.
 
 6 Size check at the planned size
 ================================
@@ -154,7 +162,7 @@ specification's 31,000 cells, so the size check bounds the synthesized
 cells, buffers and ties aside, at 46,500. Runs size-a and size-1p-a
 (``signoff run ... --only size``) judged the netlists that the flow
 synthesized from the RTL of commit f0564d4, at 4 threads for the base and
-8 for the derivative, whose flow settings are not yet committed::
+8 for the derivative::
 
    velvetleaf_lsc     pass cells: 26614 cells (at most 46500), buffers and ties aside; 31000 planned
    velvetleaf_lsc_1p  pass cells: 33134 cells (at most 46500), buffers and ties aside; 31000 planned
@@ -185,9 +193,50 @@ reset judges them on the shifted-in state: in a scratch copy of the bench,
 ``queue_wait`` failed in 7 of 160 such runs. Assertions are not
 synthesized, so no layout run was needed.
 
-8 Open
+8 First pass of the derivative
+==============================
+
+Run pass-1p-a ran the landed flow on the derivative at 8 threads through
+global route. The floorplan is the one of the design plan, section 8.8.
+The pin-register step logged::
+
+   detail_place: 845 channel buffers on 285 nets
+   place_pin_registers: 576 read data and 0 input registers moved to the pins of 6 macros
+   place_pin_registers: 1957 gates between read data pins and registers and 3141 cells that serve only one macro moved with them
+
+.. table:: Run pass-1p-a by stage
+
+   ==================  ===========  ===========  ===========  ===========
+   Stage               Cells        Utilization  Setup, slow  Hold, fast
+   ==================  ===========  ===========  ===========  ===========
+   Placement           39,206       57.23%       -0.535 ns    +0.071 ns
+   Clock tree          42,836       59.45%       +0.175 ns    +0.077 ns
+   Global route        42,961       --           -0.854 ns    -0.044 ns
+   ==================  ===========  ===========  ===========  ===========
+
+The global-route row is before its repair. The SRAM clocks arrive 1.16 to
+1.82 ns ahead of the registers' mean at slow, against the macro's 1.05 ns of
+input hold. Global routing ended without overflow, but only after 43 extra
+iterations, where the base needs none, and each incremental round after
+repair took tens of minutes::
+
+   Metal2          207728        122590           59.01%             0 /  0 /  0
+   Metal3          297354        165252           55.57%             0 /  0 /  0
+   Metal4          451254        196548           43.56%             0 /  0 /  0
+   Metal5          464810        134815           29.00%             0 /  0 /  0
+
+The placed picture shows the cause. The soft blockages keep the whole of
+each 315 um channel for the cells at the pin rows, so every other cell is in
+the 528 um strip west of the column, at 59% of its area before spreading,
+while the channels stay mostly empty. The layer totals above average the
+strip with those empty channels, so the strip's own Metal2 and Metal3 are
+close to full.
+
+9 Open
 ======
 
-The derivative's flow is not landed. Its global route, clock tree,
-routing, GDS, views and sign-off have not run, nor the gate-level, scan and
-four-state checks on its netlists.
+The derivative's detailed routing, GDS, views and sign-off have not
+finished, nor the gate-level, scan and four-state checks on its netlists.
+The next floorplan step is to keep only a band in front of each pin row for
+the macros' cells (the flow's ``CHANNEL_RESERVE``) and let the rest of each
+channel take logic.

@@ -29,7 +29,25 @@ SUPPLY_LAYER = "TopMetal1"
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 SCAN_CHAINS = 8
-MACRO_MASTER = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# Each level's line buffers: macro, read data pins, and either an L of a
+# south row and two column pairs or a column of three pairs. The
+# derivative's core is frozen here, the base's by its own flow settings.
+LEVELS = {
+    "velvetleaf_lsc": {
+        "macro": "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+        "read_pins": "B_DOUT",
+        "arrangement": "L",
+        "core": None,
+    },
+    "velvetleaf_lsc_1p": {
+        "macro": "RM_IHPSG13_1P_512x64_c2_bm_bist",
+        "read_pins": "A_DOUT",
+        "arrangement": "column",
+        "column_channel": 315.36,
+        "core": (1312.80, 2101.68),
+    },
+}
 
 WEST_RAW = ["raw_tvalid", "raw_tready", "raw_tuser[0]", "raw_tuser[1]", "raw_tlast"] + \
     [f"raw_tdata[{bit}]" for bit in range(24)]
@@ -57,10 +75,18 @@ def check(condition, message):
 
 def read_settings(path):
     settings = dict(os.environ)
-    for line in open(path):
-        match = re.match(r"^\s*([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+
+    # A derivative's settings include the base's and override them
+    def read(path):
+        for line in open(path):
+            include = re.match(r"^include\s+(\S+)\s*$", line)
+            match = re.match(r"^\s*([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
+            if include:
+                read(include.group(1).replace("$(FLOW_DIR)", os.path.dirname(os.path.abspath(path))))
+            elif match:
+                settings[match.group(1)] = match.group(2)
+
+    read(path)
 
     def expand(text):
         return re.sub(r"\$\((\w+)\)", lambda found: expand(settings.get(found.group(1), "")), text)
@@ -85,8 +111,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--placed", required=True, help="placed database (.odb) or DEF")
 parser.add_argument("--floorplan", required=True, help="floorplan database (.odb) or DEF")
 parser.add_argument("--config", default="flow/config.mk")
+parser.add_argument("--level", default="velvetleaf_lsc", choices=sorted(LEVELS))
 parser.add_argument("--lef", help="abstract LEF of the block, held to the placed pins")
 args = parser.parse_args()
+level = LEVELS[args.level]
+MACRO_MASTER = level["macro"]
 
 settings = read_settings(args.config)
 keep = []
@@ -103,10 +132,18 @@ check(abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION) < 1e-9,
       f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']} (target {UTILIZATION})")
 check(abs(float(settings["CORE_ASPECT"]) - ASPECT) < 1e-9,
       f"CORE_ASPECT is {settings['CORE_ASPECT']} (target {ASPECT})")
-check(float(settings["SOUTH_CHANNEL"]) >= SOUTH_CHANNEL,
-      f"SOUTH_CHANNEL is {settings['SOUTH_CHANNEL']} um (at least {SOUTH_CHANNEL:.0f})")
-check(float(settings["COLUMN_CHANNEL"]) >= COLUMN_CHANNEL,
-      f"COLUMN_CHANNEL is {settings['COLUMN_CHANNEL']} um (at least {COLUMN_CHANNEL:.0f})")
+if level["arrangement"] == "L":
+    check(float(settings["SOUTH_CHANNEL"]) >= SOUTH_CHANNEL,
+          f"SOUTH_CHANNEL is {settings['SOUTH_CHANNEL']} um (at least {SOUTH_CHANNEL:.0f})")
+    check(float(settings["COLUMN_CHANNEL"]) >= COLUMN_CHANNEL,
+          f"COLUMN_CHANNEL is {settings['COLUMN_CHANNEL']} um (at least {COLUMN_CHANNEL:.0f})")
+else:
+    check(settings["MACRO_MASTER"] == MACRO_MASTER,
+          f"MACRO_MASTER is {settings['MACRO_MASTER']} (target {MACRO_MASTER})")
+    check(int(settings["SOUTH_ROW"]) == 0 and int(settings["COLUMN_PAIRS"]) == 3,
+          f"SOUTH_ROW is {settings['SOUTH_ROW']} and COLUMN_PAIRS {settings['COLUMN_PAIRS']} (targets 0 and 3)")
+    check(float(settings["COLUMN_CHANNEL"]) >= level["column_channel"],
+          f"COLUMN_CHANNEL is {settings['COLUMN_CHANNEL']} um (at least {level['column_channel']:.2f})")
 check(settings["MAX_ROUTING_LAYER"] == TOP_SIGNAL_LAYER,
       f"MAX_ROUTING_LAYER is {settings['MAX_ROUTING_LAYER']} (target {TOP_SIGNAL_LAYER})")
 for name in ("WEST_PIN_LAYER", "NORTH_PIN_LAYER"):
@@ -140,9 +177,14 @@ fp_core = floorplan.getCoreArea()
 check((fp_core.xMin(), fp_core.yMin(), fp_core.xMax(), fp_core.yMax()) ==
       (core.xMin(), core.yMin(), core.xMax(), core.yMax()),
       "placed core equals the floorplan's")
+if level["core"]:
+    core_width, core_height = level["core"]
+    check(core.dx() == round(core_width * dbu) and core.dy() == round(core_height * dbu),
+          f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um "
+          f"(frozen outline {core_width:.2f} x {core_height:.2f})")
 
 # ======================================================================
-# SRAM L
+# Line-buffer SRAMs
 # ======================================================================
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == MACRO_MASTER]
@@ -158,14 +200,43 @@ def pin_side(inst):
     # Side of the macro on which its signal pins lie, by their placed shapes
     left, bottom, right, top = outline(inst)
     heights = [iterm.getBBox().yMin() for iterm in inst.getITerms()
-               if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getName().startswith("B_DOUT")]
+               if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getName().startswith(level["read_pins"])]
     middle = sum(heights) / len(heights)
     return "N" if middle > (bottom + top) / 2 else "S"
 
 
-if len(macros) == 6:
-    width = macros[0].getMaster().getWidth()
-    height = macros[0].getMaster().getHeight()
+def check_orientations(insts, orients, sides):
+    for inst, orient, side in zip(insts, orients, sides):
+        check(inst.getOrient() == orient and pin_side(inst) == side,
+              f"{inst.getName()} {inst.getOrient()} with pins {pin_side(inst)} "
+              f"(target {orient}, pins {'north' if side == 'N' else 'south'})")
+
+
+def check_pair_gap(gap):
+    pair_gap = round(float(settings["PAIR_GAP"]) * dbu)
+    check(gap == pair_gap and gap >= NWELL_SPACING * dbu,
+          f"pairs back to back, gap {gap / dbu:.2f} um (setting {pair_gap / dbu:.2f}, "
+          f"at least {NWELL_SPACING})")
+
+
+def check_keepouts(west_edges, channels):
+    hard = [blockage for blockage in block.getBlockages() if not blockage.isSoft()]
+    soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
+    for inst in west_edges:
+        left, bottom, right, top = outline(inst)
+        found = any(box.xMax() == left and box.yMin() <= bottom + 1 and box.yMax() >= top - 1
+                    for box in (blockage.getBBox() for blockage in hard))
+        check(found, f"keep-out on the west edge of {inst.getName()}")
+    for rect in channels:
+        covered = any(box.xMin() <= rect[0] and box.yMin() <= rect[1] and box.xMax() >= rect[2]
+                      and box.yMax() >= rect[3]
+                      for box in (blockage.getBBox() for blockage in soft))
+        check(covered, f"channel ({rect[0] / dbu:.1f}, {rect[1] / dbu:.1f}) to "
+                       f"({rect[2] / dbu:.1f}, {rect[3] / dbu:.1f}) under a soft blockage")
+
+
+# An L: two macros on the south edge, four in a column above them
+if len(macros) == 6 and level["arrangement"] == "L":
     south = sorted((inst for inst in macros if inst.getBBox().yMin() == core.yMin()),
                    key=lambda inst: inst.getBBox().xMin())
     column = sorted((inst for inst in macros if inst not in south),
@@ -187,37 +258,34 @@ if len(macros) == 6:
               f"channel above the south row {gaps[0] / dbu:.2f} um (at least {SOUTH_CHANNEL:.0f})")
         check(gaps[1] >= COLUMN_CHANNEL * dbu - 1 and gaps[3] >= COLUMN_CHANNEL * dbu - 1,
               f"pair channels {gaps[1] / dbu:.2f} and {gaps[3] / dbu:.2f} um (at least {COLUMN_CHANNEL:.0f})")
-        pair_gap = round(float(settings["PAIR_GAP"]) * dbu)
-        check(gaps[2] == pair_gap and gaps[2] >= NWELL_SPACING * dbu,
-              f"pairs back to back, gap {gaps[2] / dbu:.2f} um (setting {pair_gap / dbu:.2f}, "
-              f"at least {NWELL_SPACING})")
-        for inst, orient, side in zip(column, ["MX", "R0", "MX", "R0"], "NSNS"):
-            check(inst.getOrient() == orient and pin_side(inst) == side,
-                  f"{inst.getName()} {inst.getOrient()} with pins {pin_side(inst)} "
-                  f"(target {orient}, pins {'north' if side == 'N' else 'south'})")
+        check_pair_gap(gaps[2])
+        check_orientations(column, ["MX", "R0", "MX", "R0"], "NSNS")
         check(all(inst.getPlacementStatus() in ("FIRM", "LOCKED") for inst in macros), "macros fixed")
+        check_keepouts(column + south[:1],
+                       [(outline(south[0])[0], south_top, core.xMax(), outline(column[0])[1]),
+                        (outline(column[0])[0], outline(column[0])[3], core.xMax(), outline(column[1])[1]),
+                        (outline(column[2])[0], outline(column[2])[3], core.xMax(), outline(column[3])[1])])
 
-        # ==============================================================
-        # Keep-outs and channels
-        # ==============================================================
-
-        hard = [blockage for blockage in block.getBlockages() if not blockage.isSoft()]
-        soft = [blockage for blockage in block.getBlockages() if blockage.isSoft()]
-        west_edges = [inst for inst in column + south[:1]]
-        for inst in west_edges:
-            left, bottom, right, top = outline(inst)
-            found = any(box.xMax() == left and box.yMin() <= bottom + 1 and box.yMax() >= top - 1
-                        for box in (blockage.getBBox() for blockage in hard))
-            check(found, f"keep-out on the west edge of {inst.getName()}")
-        channels = [(outline(south[0])[0], south_top, core.xMax(), outline(column[0])[1]),
-                    (outline(column[0])[0], outline(column[0])[3], core.xMax(), outline(column[1])[1]),
-                    (outline(column[2])[0], outline(column[2])[3], core.xMax(), outline(column[3])[1])]
-        for rect in channels:
-            covered = any(box.xMin() <= rect[0] and box.yMin() <= rect[1] and box.xMax() >= rect[2]
-                          and box.yMax() >= rect[3]
-                          for box in (blockage.getBBox() for blockage in soft))
-            check(covered, f"channel ({rect[0] / dbu:.1f}, {rect[1] / dbu:.1f}) to "
-                           f"({rect[2] / dbu:.1f}, {rect[3] / dbu:.1f}) under a soft blockage")
+# A column of three pairs from the south edge, each pair facing one channel
+if len(macros) == 6 and level["arrangement"] == "column":
+    column = sorted(macros, key=lambda inst: inst.getBBox().yMin())
+    check(all(outline(inst)[2] == core.xMax() for inst in column) and outline(column[0])[1] == core.yMin(),
+          "six macros in a column flush with the east and south edges")
+    gaps = [outline(upper)[1] - outline(lower)[3] for lower, upper in zip(column, column[1:])]
+    channel = level["column_channel"]
+    check(all(gap >= channel * dbu - 1 for gap in gaps[0::2]),
+          f"pair channels {', '.join(f'{gap / dbu:.2f}' for gap in gaps[0::2])} um (at least {channel:.2f})")
+    for gap in gaps[1::2]:
+        check_pair_gap(gap)
+    check_orientations(column, ["MX", "R0"] * 3, "NS" * 3)
+    check(all(inst.getPlacementStatus() in ("FIRM", "LOCKED") for inst in macros), "macros fixed")
+    channels = [(outline(lower)[0], outline(lower)[3], core.xMax(), outline(upper)[1])
+                for lower, upper in zip(column[0::2], column[1::2])]
+    reserve = round(float(settings["CHANNEL_RESERVE"]) * dbu) if settings.get("CHANNEL_RESERVE") else None
+    if reserve is not None:
+        channels = [band for left, bottom, right, top in channels
+                    for band in ((left, bottom, right, bottom + reserve), (left, top - reserve, right, top))]
+    check_keepouts(column, channels)
 
 # ======================================================================
 # Pins and layers
@@ -255,10 +323,15 @@ check(not bad_layers, "signal pins on Metal2 to Metal5 only" + "".join(f", {name
 if len(macros) == 6 and west == WEST_RAW + WEST_MAIN:
     south_top = max(outline(inst)[3] for inst in macros if outline(inst)[1] == core.yMin())
     raw_low = min(pins[name][1] for name in WEST_RAW)
+    raw_high = max(pins[name][1] for name in WEST_RAW)
     main_low = min(pins[name][1] for name in WEST_MAIN)
-    check(raw_low > south_top, f"raw pins start at {raw_low / dbu:.2f} um, above the south row "
-                               f"({south_top / dbu:.2f} um)")
     middle = (core.yMin() + core.yMax()) // 2
+    if level["arrangement"] == "L":
+        check(raw_low > south_top, f"raw pins start at {raw_low / dbu:.2f} um, above the south row "
+                                   f"({south_top / dbu:.2f} um)")
+    else:
+        check(raw_high < middle, f"raw pins end at {raw_high / dbu:.2f} um, in the south half "
+                                 f"(below {middle / dbu:.2f} um)")
     check(main_low > middle, f"main pins start at {main_low / dbu:.2f} um, in the north half "
                              f"(above {middle / dbu:.2f} um)")
 

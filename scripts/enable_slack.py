@@ -16,6 +16,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "flow" / "config.mk"
+DESIGN = ROOT / "design.json"
 MODE_SDC = ROOT / "constraints" / "func.sdc"
 TCL = ROOT / "scripts" / "enable_slack.tcl"
 SESSION_SECONDS = 900
@@ -29,6 +30,7 @@ GROUPS = {
 CHECKS = {"slow": ["setup"], "fast": ["setup", "hold"]}
 
 SETTING = re.compile(r"^([A-Z_][A-Z0-9_]*)\s*(\?|:)?=\s*(.*?)\s*$")
+INCLUDE = re.compile(r"^include\s+(\S+)\s*$")
 REFERENCE = re.compile(r"\$\((\w+)\)")
 SESSION = re.compile(r"^enable_slack: (\w+) clocks (ideal|propagated) parasitics (spef|placement) "
                      r"clock_loads (\d+) period ([\d.]+)$")
@@ -58,10 +60,17 @@ def fail(message):
 
 def read_settings(path):
     values = {}
-    for line in Path(path).read_text().splitlines():
-        match = SETTING.match(line.split("#", 1)[0])
-        if match and not (match.group(2) == "?" and match.group(1) in values):
-            values[match.group(1)] = match.group(3)
+
+    # A derivative's settings include the base's and override them
+    def read(path):
+        for line in Path(path).read_text().splitlines():
+            line = line.split("#", 1)[0]
+            if match := INCLUDE.match(line):
+                read(match.group(1).replace("$(FLOW_DIR)", str(Path(path).parent)))
+            elif (match := SETTING.match(line)) and not (match.group(2) == "?" and match.group(1) in values):
+                values[match.group(1)] = match.group(3)
+
+    read(path)
 
     def expand(text, depth=0):
         def value(match):
@@ -81,12 +90,12 @@ def read_settings(path):
 # ======================================================================
 
 
-def run_corner(corner, odb, spef, settings, args, out):
+def run_corner(corner, odb, spef, settings, design, args, out):
     libraries = [settings[f"{corner.upper()}_CELL_LIB"], *settings[f"{corner.upper()}_MACRO_LIBS"].split()]
     for path in libraries + ([spef] if spef else []):
         if not Path(path).is_file():
             fail(f"{corner}: no file {path}")
-    clock_port = json.loads((ROOT / "design.json").read_text())["clocks"][0]["port"]
+    clock_port = design["clocks"][0]["port"]
     environment = dict(os.environ,
                        ENABLE_CORNER=corner,
                        ENABLE_THREADS=str(args.threads),
@@ -99,7 +108,8 @@ def run_corner(corner, odb, spef, settings, args, out):
                        ENABLE_CLOCK_PORT=clock_port,
                        BEAT_REGISTERS=settings["BEAT_REGISTERS"],
                        ADVANCE_NETS=settings["ADVANCE_NETS"],
-                       MACRO_MASTER=settings["MACRO_MASTER"])
+                       MACRO_MASTER=settings["MACRO_MASTER"],
+                       SRAM_READ_ENABLES=settings["SRAM_READ_ENABLES"])
     log = out / f"{corner}.log"
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), str(TCL)]
     try:
@@ -179,6 +189,8 @@ def main():
     parser.add_argument("--report", default=None, metavar="FILE")
     parser.add_argument("--out", default=None, help="work folder (default build/scripts/enable_slack)")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--config", default=str(CONFIG), help="flow settings of the level (default flow/config.mk)")
+    parser.add_argument("--design", default=str(DESIGN), help="design file of the level (default design.json)")
     args = parser.parse_args()
 
     start = time.time()
@@ -193,14 +205,18 @@ def main():
         fail("openroad not found")
     if any(spefs.values()) and not all(spefs[corner] for corner in corners):
         fail("a SPEF is given for some corners only")
-    settings = read_settings(CONFIG)
+    for path in (args.config, args.design):
+        if not Path(path).is_file():
+            fail(f"no file {path}")
+    settings = read_settings(args.config)
+    design = json.loads(Path(args.design).read_text())
 
     # Sessions
     results = {}
     problems = []
     for corner in corners:
         spef = Path(spefs[corner]).absolute() if spefs[corner] else None
-        lines, session_problems = run_corner(corner, odb, spef, settings, args, out)
+        lines, session_problems = run_corner(corner, odb, spef, settings, design, args, out)
         found, parse_problems = parse_corner(corner, lines)
         results[corner] = found
         problems += session_problems + parse_problems

@@ -68,7 +68,8 @@ set advance [get_nets -quiet $::env(ADVANCE_NETS)]
 set gates   [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] \
     -filter "name == GATE"]
 set macros  [get_cells -quiet -filter "ref_name == $::env(MACRO_MASTER)" *]
-set read_enables [get_pins -quiet -of_objects $macros -filter "name == B_MEN || name == B_REN"]
+set read_enables [get_pins -quiet -of_objects $macros \
+    -filter [join [lmap name $::env(SRAM_READ_ENABLES) {string cat "name == " $name}] " || "]]
 set enables [concat $gates $read_enables]
 puts [format "enable_slack: %s objects beat %d advance %d gates %d read_enables %d" \
     $corner [llength $beat] [llength $advance] [llength $gates] [llength $read_enables]]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the single-port derivative
 # ----------------------------------------------------------------------
 
-include = ["signoff/velvetleaf_lsc_1p.limits.toml"]
+include = ["signoff/velvetleaf_lsc_1p.limits.toml", "signoff/power_sources_1p.toml"]
 design  = "designs/velvetleaf_lsc_1p.json"
 
 # The flow's build folder, which a run may point elsewhere with -D

@@ -259,14 +259,18 @@ def write_abstract(tmp_path):
     return lef.read_text()
 
 
-def check_abstract(tmp_path, text):
-    lef = tmp_path / "abstract.lef"
-    lef.write_text(text)
+def check_floorplan(*arguments):
     result = subprocess.run(["openroad", "-no_splash", "-exit", "-python", str(ROOT / "scripts" / "check_floorplan.py"),
-                             "--floorplan", str(FLOORPLAN_ODB), "--placed", str(PLACED_ODB), "--lef", str(lef)],
+                             *map(str, arguments)],
                             cwd=ROOT, capture_output=True, text=True, timeout=300)
     print(result.stdout, result.stderr)
     return result.returncode, result.stdout + result.stderr
+
+
+def check_abstract(tmp_path, text):
+    lef = tmp_path / "abstract.lef"
+    lef.write_text(text)
+    return check_floorplan("--floorplan", FLOORPLAN_ODB, "--placed", PLACED_ODB, "--lef", lef)
 
 
 @pytest.mark.slow
@@ -292,6 +296,61 @@ def test_check_floorplan_fails_on_bad_abstract(tmp_path):
     assert "FAIL  abstract blocks Metal5 over the core" in output
     assert "FAIL  abstract has no shape above TopMetal1 (found ['TopMetal2'])" in output
     assert "check_floorplan: FAIL, 3 item(s)" in output
+
+
+# ======================================================================
+# Derivative's macro column
+# ======================================================================
+
+PLACED_1P_ODB = ROOT / "build" / "flow_1p" / "place" / "velvetleaf_lsc.odb"
+FLOORPLAN_1P_ODB = ROOT / "build" / "flow_1p" / "floorplan" / "velvetleaf_lsc.odb"
+
+# Turns the lowest macro of the column so that its pins face south, away
+# from its channel
+MACRO_TURNER = """
+import sys
+import odb
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+lowest = min(macros, key=lambda inst: inst.getBBox().yMin())
+x, y = lowest.getLocation()
+lowest.setPlacementStatus("PLACED")
+lowest.setOrient("R0")
+lowest.setLocation(x, y)
+lowest.setPlacementStatus("FIRM")
+odb.write_db(db, sys.argv[2])
+"""
+
+
+def check_column(placed):
+    return check_floorplan("--config", "flow/config_1p.mk", "--level", "velvetleaf_lsc_1p",
+                           "--floorplan", FLOORPLAN_1P_ODB, "--placed", placed)
+
+
+@pytest.mark.slow
+def test_check_floorplan_passes_on_derivative(tmp_path):
+    require("openroad", inputs=[PLACED_1P_ODB, FLOORPLAN_1P_ODB])
+    code, output = check_column(PLACED_1P_ODB)
+    assert code == 0
+    assert "pass  six macros in a column flush with the east and south edges" in output
+    assert "check_floorplan: PASS" in output
+
+
+@pytest.mark.slow
+def test_check_floorplan_fails_on_turned_macro(tmp_path):
+    require("openroad", inputs=[PLACED_1P_ODB, FLOORPLAN_1P_ODB])
+    turner = tmp_path / "turn_macro.py"
+    turner.write_text(MACRO_TURNER)
+    turned = tmp_path / "turned.odb"
+    result = subprocess.run(["openroad", "-no_splash", "-exit", "-python", str(turner), str(PLACED_1P_ODB), str(turned)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300)
+    assert turned.is_file(), result.stdout + result.stderr
+    code, output = check_column(turned)
+    assert code != 0
+    assert re.search(r"FAIL  \S+ R0 with pins S \(target MX, pins north\)", output)
+    assert "check_floorplan: FAIL" in output
 
 
 # ======================================================================

@@ -146,19 +146,23 @@ half-word register by slot and word address. The units are
 `lsc_pair_writer` and `lsc_sram_1p`; the top is `rtl/velvetleaf_lsc_1p.sv`,
 module `velvetleaf_lsc`, chosen by `designs/velvetleaf_lsc_1p.json`.
 
-The derivative's flow is not landed yet. `flow/config_1p.mk` holds its
-settings (outline, macro column, placement density), and the flow changes
-that read them (a column of three pairs, the read registers and their
-selects at the macro pins, the derivative's floorplan check) are still
-being worked on outside the repository's history. The placement below and
-the figures marked place-1p-b come from that uncommitted flow.
+The flow builds both levels from the same scripts. `flow/config_1p.mk`
+includes the base's settings and changes the macro, the outline, the macro
+column, the placement density, the cells moved to the macro pins, the
+channel buffers and the Metal2 adjustment (design plan, section 8.8); its
+build folder is `build/flow_1p/`. A build of the base with these scripts was
+identical to one with the released scripts through global route
+(`scripts/compare_builds.py`, run base-check-a). The derivative's first pass
+(run pass-1p-a) routed globally without overflow, after 43 extra
+iterations where the base needs none, and its detailed routing has not
+finished yet.
 
 <img src="doc/layout_1p_placed.png" alt="Derivative placed" width="260">
 
-*Derivative placed (run place-1p-b, uncommitted flow on the RTL of commit
-64775d0): the six single-port macros in a column of three back-to-back
-pairs against the east edge, each pair's pin rows facing one channel that
-opens west, logic in the west strip and the north band.*
+*Derivative placed (run pass-1p-a): the six single-port macros in a column
+of three back-to-back pairs against the east edge, each pair's pin rows
+facing one channel that opens west, the cells that serve one macro along
+its pin row, and the logic in the west strip.*
 
 The figures so far are below, beside release 2.0's.
 
@@ -174,9 +178,10 @@ The figures so far are below, beside release 2.0's.
 | Flops / clock gates | 5,370 / 141 | 5,789 / 156 (run place-1p-b) |
 | Core at the floorplan | 1567.68 x 2509.92 um | 1312.80 x 2101.68 um, 52.02%, aspect 1.601 (run place-1p-b) |
 | Die area (goal at most 2,850,000 um2) | 4,021,364 um2 | 2,831,687 um2, 1332.96 x 2124.36 um at the floorplan (run place-1p-b), not yet measured by sign-off |
-| Placed cells, utilization | 31,011 | 39,588, 57.41% (run place-1p-b) |
-| Placed setup / hold at slow, ideal clocks | | -0.030 / -0.233 ns (run place-1p-b; -2.837 ns setup in run place-1p-a, before the read registers' selects moved to the pins) |
-| Global route | no overflow | overflow in the macro channels, run groute-1p-a stopped after 37 extra iterations |
+| Placed cells, utilization | 31,011 | 39,206, 57.23% (run pass-1p-a) |
+| Placed setup at slow / hold at fast, ideal clocks | | -0.535 / +0.071 ns (run pass-1p-a; -2.837 ns setup in run place-1p-a, before the read registers' selects moved to the pins) |
+| Setup at slow / hold at fast after the clock tree | | +0.175 / +0.077 ns, 42,836 cells, 59.45% (run pass-1p-a) |
+| Global route | no overflow | no overflow after 43 extra iterations (run pass-1p-a); runs groute-1p-a to -c overflowed in the macro channels |
 
 The derivative synthesizes to 6,520 more cells than the base without
 buffers and ties. Run hier-1p-a traced them to the single-port wrapper's
@@ -243,11 +248,11 @@ derivative's lock, design, bench, coverage and mutants and its tests.
 
 Open for release 3.0:
 
-* The derivative's flow (outline, macro column, pin registers, floorplan
-  check, power grid feed points) is not landed, and its global route
-  overflowed in the macro channels (run groute-1p-a). Its clock tree,
-  routing, GDS, views and sign-off have not run. Neither goal
-  (`die_area_um2`, `power_mw`) has been measured by sign-off.
+* The derivative's detailed routing, GDS, views and sign-off have not
+  finished. Neither goal (`die_area_um2`, `power_mw`) has been measured by
+  sign-off. Its global route needs 43 extra iterations: the logic fills the
+  528 um strip west of the macro column, while the channels hold only the
+  cells that serve one macro (run pass-1p-a).
 * Gate-level simulation, the scan flush and the four-state check on the
   derivative's netlists have not run. The kit's 1P model holds `A_DOUT`
   through writes, so no simulation shows a design that relies on it.
@@ -256,7 +261,8 @@ Open for release 3.0:
   RTL simulation (7 of 160 scratch runs, derivative test plan, section 7).
 * The derivative's top repeats the base's top except for the line-buffer
   slots (`duplicates`), because the base's RTL stays as released.
-* `make signoff` and `make release` build and sign off the base level only.
+* `make signoff` and `make release` now cover both levels, and have not
+  been run on the derivative.
 
 Closed for release 2.0: the fold of release 1.1 into the RTL, model, bench
 and vectors (run fold-a), the tag fault-injection run on `rtl/`, the
@@ -362,9 +368,10 @@ SRAM's views come from the kit in `$PDK_ROOT/ihp-sg13g2`.
 
 | Command | Does |
 |---|---|
-| `make test` | The test command of continuous integration: model tests (with the derivative's comparison, assertion and unit tests), `signoff` lock, design, bench, coverage and mutants on both levels, the tag fault-injection run, the flow through placement, the floorplan check, the early sign-off run and the project scripts on the placed database |
-| `make signoff` | Every stage to GDS and the hand-off views in `build/flow/`, then `signoff run` and the project's checks on the final database and views (several hours) |
-| `make release` | `signoff run --release` on the same build, in `build/signoff_release/` |
+| `make test` | The test command of continuous integration: model tests (with the derivative's comparison, assertion and unit tests), `signoff` lock, design, bench, coverage and mutants on both levels, the tag fault-injection run, the flow of both levels through placement, their floorplan checks and early sign-off runs, and the project scripts on the placed databases |
+| `make signoff` | Every stage to GDS and the hand-off views of both levels, side by side in `build/flow/` and `build/flow_1p/`, then `signoff run` and the project's checks on each final database and its views (several hours); `make signoff-base` and `make signoff-1p` judge one level's finished build |
+| `make release` | `signoff run --release` of both levels on the same builds, in `build/signoff_release/` and `build/signoff_release_1p/` |
+| `make flow-place-1p`, `make views-1p` | The derivative's flow through placement, or to its hand-off views |
 | `make tag-fault` | Tag bits flipped in the line-buffer SRAM models of both levels (`tests/fault/`) |
 | `make bench-check-1p` | `signoff` lock, design, bench, coverage and mutants on the derivative `velvetleaf_lsc_1p` |
 | `python3 -m pytest -q tests/compare` | The base and the derivative compared port by port in every cycle |
