@@ -645,7 +645,7 @@ forwarding select, since the read path keeps about 2 ns after access.
 -------------
 
 The outline follows the rules of section 6. At ``TILES_PER_ROW`` = 24 the
-floorplan stage gives the outline below (run pass-1p-a), which is fixed in
+floorplan stage gives the outline below (run place-1p-c), which is fixed in
 the flow settings of the derivative.
 
 .. table:: Derivative outline at T = 24
@@ -657,9 +657,9 @@ the flow settings of the derivative.
    Die area                         2,831,687 um2
    Core                             1312.80 x 2101.68 um
    Core area                        2,759,086 um2
-   Synthesized cell area            534,546 um2
+   Synthesized cell area            532,363 um2
    SRAM area, six macros            900,614 um2
-   Utilization at floorplan         52.02%
+   Utilization at floorplan         51.94%
    Core aspect (height / width)     1.601
    ===============================  ==========================
 
@@ -674,10 +674,10 @@ Soft blockages keep global placement out of the channels, whose rows take
 the cells that serve one macro. The read data registers and the selects
 between ``A_DOUT`` and them move to the macro's pin row, with every cell up to
 12 levels back from the macro's inputs whose loads all lie at that macro
-(the macro's own select of the two queue entries), 5,674 cells in run
-pass-1p-a. A net whose loads lie in more than one channel, such as the
+(the macro's own select of the two queue entries), 5,485 cells in run
+place-1p-c. A net whose loads lie in more than one channel, such as the
 queue entries and the half-word register, gets a buffer in each channel
-level with its loads there (845 buffers on 285 nets), so that its tree does
+level with its loads there (920 buffers on 347 nets), so that its tree does
 not cross over the macros, which leave no Metal2 or Metal4 to signals. The
 raw tap pins start on the west edge level with the middle of the lowest
 channel, the main tap pins are in the north half, and the other pins are on

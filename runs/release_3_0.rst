@@ -197,8 +197,9 @@ synthesized, so no layout run was needed.
 ==============================
 
 Run pass-1p-a ran the landed flow on the derivative at 8 threads through
-global route. The floorplan is the one of the design plan, section 8.8.
-The pin-register step logged::
+global route, on the netlist of the RTL before commit 58ab481 (41,601
+cells). The floorplan is the one of the design plan, section 8.8. The
+pin-register step logged::
 
    detail_place: 845 channel buffers on 285 nets
    place_pin_registers: 576 read data and 0 input registers moved to the pins of 6 macros
@@ -212,13 +213,17 @@ The pin-register step logged::
    Placement           39,206       57.23%       -0.535 ns    +0.071 ns
    Clock tree          42,836       59.45%       +0.175 ns    +0.077 ns
    Global route        42,961       --           -0.854 ns    -0.044 ns
+   After its repair    43,550       59.74%       -0.595 ns    -0.020 ns
    ==================  ===========  ===========  ===========  ===========
 
-The global-route row is before its repair. The SRAM clocks arrive 1.16 to
+The worst path after repair runs from ``beat_reg`` through the write grant,
+which waits for the macro's read decision of the same cycle, to ``A_WEN`` of
+slot 1, and ends on a long wire driven by a ``sg13g2_buf_1`` (0.718 ns). The
+SRAM clocks arrive 1.16 to
 1.82 ns ahead of the registers' mean at slow, against the macro's 1.05 ns of
 input hold. Global routing ended without overflow, but only after 43 extra
-iterations, where the base needs none, and each incremental round after
-repair took tens of minutes::
+iterations, where the base needs none, and the stage took 108 minutes
+against the base's 18::
 
    Metal2          207728        122590           59.01%             0 /  0 /  0
    Metal3          297354        165252           55.57%             0 /  0 /  0
@@ -231,6 +236,14 @@ the 528 um strip west of the column, at 59% of its area before spreading,
 while the channels stay mostly empty. The layer totals above average the
 strip with those empty channels, so the strip's own Metal2 and Metal3 are
 close to full.
+
+The assertion guard of commit 58ab481 is dropped by synthesis but changed
+the order of Yosys's work, and the netlist of the current RTL has 41,376
+cells (32,878 without buffers and ties). Run size-1p-b judged it (pass,
+at most 46,500), and run place-1p-c, the placement of commit 8b9c9c7 by
+``make test`` at 8 threads, gave 38,865 cells at 57.06% and -0.670 ns setup
+at slow with ideal clocks. Its floorplan utilization is 51.94% on the same
+core.
 
 9 Open
 ======

@@ -91,7 +91,10 @@ place-1p-b,synth,24,n/a,n/a,n/a,n/a,n/a,41601,52.02,uncommitted
 place-1p-b,place,24,-0.030,-0.037,-0.233,n/a,n/a,39588,57.41,uncommitted
 size-a,synth,24,n/a,n/a,n/a,n/a,n/a,28424,n/a,f0564d4
 size-1p-a,synth,24,n/a,n/a,n/a,n/a,n/a,41601,n/a,f0564d4
-base-check-a,groute,24,n/a,n/a,n/a,0,n/a,n/a,n/a,uncommitted
-pass-1p-a,synth,24,n/a,n/a,n/a,n/a,n/a,41601,52.02,uncommitted
-pass-1p-a,place,24,-0.535,-20.661,0.071,n/a,n/a,39206,57.23,uncommitted
-pass-1p-a,cts,24,0.175,0.000,0.077,n/a,n/a,42836,59.45,uncommitted
+base-check-a,groute,24,n/a,n/a,n/a,0,n/a,n/a,n/a,8b9c9c7
+pass-1p-a,synth,24,n/a,n/a,n/a,n/a,n/a,41601,52.02,036db87
+pass-1p-a,place,24,-0.535,-20.661,0.071,n/a,n/a,39206,57.23,036db87
+pass-1p-a,cts,24,0.175,0.000,0.077,n/a,n/a,42836,59.45,036db87
+pass-1p-a,groute,24,-0.595,-3.757,-0.020,0,n/a,43550,59.74,036db87
+size-1p-b,synth,24,n/a,n/a,n/a,n/a,n/a,41376,51.94,8b9c9c7
+place-1p-c,place,24,-0.670,-38.599,0.072,n/a,n/a,38865,57.06,8b9c9c7

@@ -153,9 +153,10 @@ channel buffers and the Metal2 adjustment (design plan, section 8.8); its
 build folder is `build/flow_1p/`. A build of the base with these scripts was
 identical to one with the released scripts through global route
 (`scripts/compare_builds.py`, run base-check-a). The derivative's first pass
-(run pass-1p-a) routed globally without overflow, after 43 extra
-iterations where the base needs none, and its detailed routing has not
-finished yet.
+(run pass-1p-a, on the netlist of the RTL before commit 58ab481) routed
+globally without overflow, after 43 extra iterations where the base needs
+none. Detailed routing has not run. Run place-1p-c is the placement of the
+current RTL by `make test`.
 
 <img src="doc/layout_1p_placed.png" alt="Derivative placed" width="260">
 
@@ -173,26 +174,28 @@ The figures so far are below, beside release 2.0's.
 | Mutants, all / control | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (run rtl-1p-b; the survivor is caught by `tests/linebuf_units`) |
 | Comparison with the base, every port in every cycle | | 17 of 17 scenarios equal (`tests/compare`) |
 | Line-buffer assertions through 3,000 shift cycles | | 40 of 40 seeds pass (`tests/linebuf_1p`); 12 of 40 failed with the assertions judged in shift |
-| Synthesized cells (without buffers and ties) | 28,424 (26,614) | 41,601 (33,134) (run place-1p-b) |
-| Synthesized cell area | 472,697 um2 | 617,524 um2, 534,477 um2 without buffers and ties (run place-1p-b) |
-| Flops / clock gates | 5,370 / 141 | 5,789 / 156 (run place-1p-b) |
-| Core at the floorplan | 1567.68 x 2509.92 um | 1312.80 x 2101.68 um, 52.02%, aspect 1.601 (run place-1p-b) |
-| Die area (goal at most 2,850,000 um2) | 4,021,364 um2 | 2,831,687 um2, 1332.96 x 2124.36 um at the floorplan (run place-1p-b), not yet measured by sign-off |
-| Placed cells, utilization | 31,011 | 39,206, 57.23% (run pass-1p-a) |
-| Placed setup at slow / hold at fast, ideal clocks | | -0.535 / +0.071 ns (run pass-1p-a; -2.837 ns setup in run place-1p-a, before the read registers' selects moved to the pins) |
+| Synthesized cells (without buffers and ties) | 28,424 (26,614) | 41,376 (32,878) (run size-1p-b) |
+| Synthesized cell area | 472,697 um2 | 612,550 um2, 532,293 um2 without buffers and ties (run size-1p-b) |
+| Flops / clock gates | 5,370 / 141 | 5,789 / 156 (run size-1p-b) |
+| Core at the floorplan | 1567.68 x 2509.92 um | 1312.80 x 2101.68 um, 51.94%, aspect 1.601 (run place-1p-c) |
+| Die area (goal at most 2,850,000 um2) | 4,021,364 um2 | 2,831,687 um2, 1332.96 x 2124.36 um at the floorplan (run place-1p-c), not yet measured by sign-off |
+| Placed cells, utilization | 31,011 | 38,865, 57.06% (run place-1p-c); 39,206, 57.23% (run pass-1p-a) |
+| Placed setup at slow / hold at fast, ideal clocks | | -0.670 / +0.072 ns (run place-1p-c); -0.535 / +0.071 ns (run pass-1p-a; -2.837 ns setup in run place-1p-a, before the read registers' selects moved to the pins) |
 | Setup at slow / hold at fast after the clock tree | | +0.175 / +0.077 ns, 42,836 cells, 59.45% (run pass-1p-a) |
 | Global route | no overflow | no overflow after 43 extra iterations (run pass-1p-a); runs groute-1p-a to -c overflowed in the macro channels |
 
-The derivative synthesizes to 6,520 more cells than the base without
-buffers and ties. Run hier-1p-a traced them to the single-port wrapper's
+The derivative synthesizes to 6,264 more cells than the base without
+buffers and ties (6,520 before the assertion guard of commit 58ab481, which
+synthesis drops but which changed the order of Yosys's work). Run hier-1p-a
+traced them to the single-port wrapper's
 selects (input word from the two queue entries, read register load and
 update, beat forwarding), 830 generic cells a macro against 79 for the
 two-port wrapper, and the pair writer's 464 (release 3.0 record,
 section 3). The planned
 size of both levels is the specification's 31,000 cells, and the size check
 bounds the synthesized cells, buffers and ties aside, at 46,500: the base
-has 26,614 and the derivative 33,134 (runs size-a and size-1p-a, commit
-f0564d4).
+has 26,614 (run size-a) and the derivative 32,878 (run size-1p-b, commit
+8b9c9c7; 33,134 in run size-1p-a on commit f0564d4).
 
 ## Targets and results
 
