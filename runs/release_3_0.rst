@@ -151,8 +151,9 @@ threads, and compared them with ``scripts/compare_builds.py``::
    COMPARE IDENTICAL
 
 Every stage from synthesis through global route was identical. The empty
-``CHANNEL_RESERVE`` setting was added after that build and leaves the
-base's blockages as they were.
+``CHANNEL_RESERVE`` setting was added after that build. The base that
+``make test`` placed from commit 8b9c9c7 at 8 threads was identical to the
+released scripts' build at 4 threads from synthesis through placement.
 
 6 Size check at the planned size
 ================================
@@ -236,6 +237,41 @@ the 528 um strip west of the column, at 59% of its area before spreading,
 while the channels stay mostly empty. The layer totals above average the
 strip with those empty channels, so the strip's own Metal2 and Metal3 are
 close to full.
+
+A global route of pass-1p-a's clock-tree database with no congestion
+iterations (a probe, not a flow stage) wrote the first overflow by gcell.
+It lay in three places. Horizontal overflow ran along the middle of each
+channel, where the channel buffers stand, level with the mean height of
+loads in both pin rows, so every buffered net began its trunk on the same
+gcell row (10,774 in the channels). Vertical overflow lay over the macros,
+whose Metal2 and Metal4 carry no signals (8,571), on the read data of the
+outer slots, which the window logic takes near the middle of the strip
+(``g_slot[4].u_sram.read_data[19]`` from y = 1,615 um to y = 1,200 um). The
+strip itself had 7,315.
+
+Two placements of the current netlist let logic into the channels, with
+only 60 um in front of each pin row kept (``CHANNEL_RESERVE``), to relieve
+the strip. Run pass-1p-b, the same netlist with the channels reserved as
+landed, is the reference.
+
+.. table:: Channel variants at global route
+
+   =========  ========  =======  ========  ========  ======================
+   Run        Netlist   Density  Channel   Setup     Global route
+                                 buffers   after
+                                           tree
+   =========  ========  =======  ========  ========  ======================
+   pass-1p-a  036db87   0.65     845       +0.175    43 extra iterations
+   pass-1p-b  8b9c9c7   0.65     920       +0.119    7 extra iterations
+   v1         8b9c9c7   0.55     268       +0.122    over 48, stopped
+   v2         8b9c9c7   0.45     123       +0.067    over 61, stopped
+   =========  ========  =======  ========  ========  ======================
+
+At 0.55 the placer still filled the strip and put little logic in the
+channels. At 0.45 it filled the channels, the horizontal overflow in them
+was gone, and the vertical overflow over the macros grew to 42,570, from
+logic in one channel wired to logic in another. Both variants were
+stopped, and the channels stay reserved.
 
 The assertion guard of commit 58ab481 is dropped by synthesis but changed
 the order of Yosys's work, and the netlist of the current RTL has 41,376

@@ -98,3 +98,5 @@ pass-1p-a,cts,24,0.175,0.000,0.077,n/a,n/a,42836,59.45,036db87
 pass-1p-a,groute,24,-0.595,-3.757,-0.020,0,n/a,43550,59.74,036db87
 size-1p-b,synth,24,n/a,n/a,n/a,n/a,n/a,41376,51.94,8b9c9c7
 place-1p-c,place,24,-0.670,-38.599,0.072,n/a,n/a,38865,57.06,8b9c9c7
+pass-1p-b,cts,24,0.119,0.000,0.091,n/a,n/a,42249,59.10,bb83ad0
+pass-1p-b,groute,24,-0.084,-0.570,0.094,0,n/a,42872,59.33,bb83ad0

@@ -256,9 +256,12 @@ Open for release 3.0:
   sign-off. Its global route needs 43 extra iterations: the logic fills the
   528 um strip west of the macro column, while the channels hold only the
   cells that serve one macro (run pass-1p-a).
-* Gate-level simulation, the scan flush and the four-state check on the
-  derivative's netlists have not run. The kit's 1P model holds `A_DOUT`
-  through writes, so no simulation shows a design that relies on it.
+* Gate-level simulation of the derivative's netlists has not run. Its scan
+  flush passed on the placed database (run flush-1p-a, 8 chains, 5,787
+  flops) and its four-state check on the synthesized netlist (run
+  xcheck-1p-a), neither yet on a routed netlist. The kit's 1P model holds
+  `A_DOUT` through writes, so no simulation shows a design that relies on
+  it.
 * A capture cycle right after a shift, with no reset in between, judges
   the line buffer's assertions on the shifted-in state and can fail them in
   RTL simulation (7 of 160 scratch runs, derivative test plan, section 7).
