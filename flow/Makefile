@@ -65,7 +65,7 @@ SETTINGS_cts       = CLOCK_GATE_CELL CLOCK_FANOUT CLOCK_LEAF_BUFFER CLOCK_BRANCH
                      FLOW_SDC DONT_USE_CELLS MACRO_MASTER BEAT_REGISTERS ADVANCE_NETS
 SETTINGS_droute    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_ROUNDS ANTENNA_MARGIN
 SETTINGS_eco       = RCX_RULES SLOW_CAP_SCALE FAST_CAP_SCALE FLOW_MAX_SLEW SLEW_MARGIN CAP_MARGIN \
-                     ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ACCEPT_MARGIN ECO_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_GCELL \
+                     ECO_SETUP_MARGIN ECO_SETUP_OPTIONS ECO_HOLD_MARGIN ECO_ACCEPT_MARGIN ECO_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_GCELL \
                      METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT ANTENNA_ROUNDS ANTENNA_MARGIN \
                      FLOW_SDC DONT_USE_CELLS MACRO_MASTER BEAT_REGISTERS ADVANCE_NETS TECH_LEF
 SETTINGS_finish    = FILL_CELLS CELL_LEF MACRO_LEFS TECH_LEF CELL_GDS MACRO_GDS LAYER_MAP

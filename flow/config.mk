@@ -218,6 +218,7 @@ LAYER_MAP              =  $(PLATFORM_DIR)/sg13g2.map
 # extraction at the fast corner, and the specification's goal is 0.05 ns
 # at sign-off.
 ECO_SETUP_MARGIN       =  0.10
+ECO_SETUP_OPTIONS      =
 ECO_HOLD_MARGIN        =  0.10
 ECO_ACCEPT_MARGIN      =  0.07
 ECO_ROUNDS             =  3

@@ -74,6 +74,15 @@ SRAM_CHANNEL_SPAN      =  350
 METAL2_ADJUSTMENT      =  0.55
 
 # ======================================================================
+# Timing ECO
+# ======================================================================
+
+# A buffer that setup repair removes merges two routed nets, and the
+# incremental global route then stops with GRT-0013, so the ECO only adds
+# and resizes cells.
+ECO_SETUP_OPTIONS      =  -skip_buffer_removal
+
+# ======================================================================
 # Layout pictures
 # ======================================================================
 

@@ -247,7 +247,7 @@ if {$timed} {
 
 set before [cell_states]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells move, into the gaps between routed ones
