@@ -281,8 +281,38 @@ at most 46,500), and run place-1p-c, the placement of commit 8b9c9c7 by
 at slow with ideal clocks. Its floorplan utilization is 51.94% on the same
 core.
 
-9 Open
-======
+9 Second pass to the ECO
+========================
+
+Run pass-1p-b is ``make views-1p`` at 8 threads on commit bb83ad0, from the
+placement of run place-1p-c. Global routing needed 7 extra iterations and
+1.5 minutes, and its repair left -0.084 ns of setup at slow (``diff`` into
+the tile accumulators) and +0.094 ns of hold at fast. Detailed routing
+ended with no violation after 37.5 minutes (18,368 in the first pass,
+5,561 in the second), and two antenna rounds with 130 diodes in the first
+took the stage to 63.1 minutes. The routed wire is 4.29 m, a third of it
+on Metal4.
+
+The ECO's extraction of round 0 read::
+
+   eco: round 0 extracted: slow setup -1.157, slow hold +0.118, fast setup +2.584, fast hold +0.036; 2 slew, 0 capacitance and 12 fanout misses, 0 open nets
+
+The worst path starts at a queue mask register, whose ``sg13g2_inv_1``
+drives 0.187 pF with a 1.2 ns slew into a channel buffer, and runs through
+chains of ``sg13g2_buf_1`` fan-out buffers into slot 4's forwarding select.
+Global route had estimated these wires far shorter. Setup repair then
+removed a buffer, which merged two routed nets, and the incremental global
+route stopped::
+
+   [ERROR GRT-0013] Net net6524 is not present in FastRouteCore structures when trying to merge with net net6523
+
+The ECO of the derivative now skips buffer removal (``ECO_SETUP_OPTIONS``,
+commit 6214883), and the stage ran again from the routed database. Each
+ECO round routes the whole block again, which costs the derivative about
+40 minutes a round.
+
+10 Open
+=======
 
 The derivative's detailed routing, GDS, views and sign-off have not
 finished, nor the gate-level, scan and four-state checks on its netlists.

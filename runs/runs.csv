@@ -100,3 +100,5 @@ size-1p-b,synth,24,n/a,n/a,n/a,n/a,n/a,41376,51.94,8b9c9c7
 place-1p-c,place,24,-0.670,-38.599,0.072,n/a,n/a,38865,57.06,8b9c9c7
 pass-1p-b,cts,24,0.119,0.000,0.091,n/a,n/a,42249,59.10,bb83ad0
 pass-1p-b,groute,24,-0.084,-0.570,0.094,0,n/a,42872,59.33,bb83ad0
+pass-1p-b,droute,24,n/a,n/a,n/a,0,0,n/a,n/a,bb83ad0
+pass-1p-b,eco-round0,24,-1.157,n/a,0.036,n/a,n/a,43018,n/a,bb83ad0

@@ -155,8 +155,11 @@ identical to one with the released scripts through global route
 (`scripts/compare_builds.py`, run base-check-a). The derivative's first pass
 (run pass-1p-a, on the netlist of the RTL before commit 58ab481) routed
 globally without overflow, after 43 extra iterations where the base needs
-none. Detailed routing has not run. Run place-1p-c is the placement of the
-current RTL by `make test`.
+none. The second (run pass-1p-b, on the current RTL, from run place-1p-c's
+placement by `make test`) routed globally after 7 and in detail with no
+violation, and its ECO's first extraction read -1.157 ns of setup at slow
+on wires that global route had estimated far shorter (release 3.0 record,
+section 9).
 
 <img src="doc/layout_1p_placed.png" alt="Derivative placed" width="260">
 
@@ -182,7 +185,8 @@ The figures so far are below, beside release 2.0's.
 | Placed cells, utilization | 31,011 | 38,865, 57.06% (run place-1p-c); 39,206, 57.23% (run pass-1p-a) |
 | Placed setup at slow / hold at fast, ideal clocks | | -0.670 / +0.072 ns (run place-1p-c); -0.535 / +0.071 ns (run pass-1p-a; -2.837 ns setup in run place-1p-a, before the read registers' selects moved to the pins) |
 | Setup at slow / hold at fast after the clock tree | | +0.175 / +0.077 ns, 42,836 cells, 59.45% (run pass-1p-a) |
-| Global route | no overflow | no overflow after 43 extra iterations (run pass-1p-a); runs groute-1p-a to -c overflowed in the macro channels |
+| Global route | no overflow | no overflow after 7 extra iterations, -0.084 / +0.094 ns after repair (run pass-1p-b); 43 in run pass-1p-a; runs groute-1p-a to -c overflowed in the macro channels |
+| Detailed route | 0 router violations | 0 router violations after 37.5 minutes, two antenna rounds (run pass-1p-b); setup at slow -1.157 ns at the ECO's first extraction |
 
 The derivative synthesizes to 6,264 more cells than the base without
 buffers and ties (6,520 before the assertion guard of commit 58ab481, which
@@ -246,16 +250,24 @@ in every cycle (`tests/compare`), the line buffer's assertions seen failing
 and judged only with `scan_en` low, which a scan-shift run of 40 seeds holds
 to (`tests/linebuf_1p`), the unit test that catches sign-off's survivor
 (`tests/linebuf_units`), the tag fault-injection and four-state runs on the
-derivative's RTL (derivative test plan, `tb/test_plan_1p.rst`). CI runs the
-derivative's lock, design, bench, coverage and mutants and its tests.
+derivative's RTL (derivative test plan, `tb/test_plan_1p.rst`), the flow
+of both levels with the base's stages unchanged (run base-check-a), and the
+derivative's scan flush and four-state check before routing (runs
+flush-1p-a, xcheck-1p-a). CI runs the derivative's lock, design, bench,
+coverage and mutants, its tests, and its flow through placement with the
+floorplan check and the early sign-off run.
 
 Open for release 3.0:
 
-* The derivative's detailed routing, GDS, views and sign-off have not
-  finished. Neither goal (`die_area_um2`, `power_mw`) has been measured by
-  sign-off. Its global route needs 43 extra iterations: the logic fills the
-  528 um strip west of the macro column, while the channels hold only the
-  cells that serve one macro (run pass-1p-a).
+* The derivative's timing ECO, GDS, views and sign-off have not finished,
+  so neither goal (`die_area_um2`, `power_mw`) has been measured by
+  sign-off. After detailed routing its extracted setup at slow was -1.157 ns
+  (run pass-1p-b). Its logic fills the 528 um strip west of the macro
+  column, while the channels hold only the cells that serve one macro, and
+  global route needed 7 to 43 extra iterations (runs pass-1p-a and -b).
+* The derivative's SRAM clocks reach the top pair 0.55 ns before the other
+  pairs (1.82 ns ahead of the registers' mean against 1.17 to 1.26 ns), more
+  than the macro's 1.05 ns input hold needs.
 * Gate-level simulation of the derivative's netlists has not run. Its scan
   flush passed on the placed database (run flush-1p-a, 8 chains, 5,787
   flops) and its four-state check on the synthesized netlist (run
