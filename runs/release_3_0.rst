@@ -308,8 +308,18 @@ route stopped::
 
 The ECO of the derivative now skips buffer removal (``ECO_SETUP_OPTIONS``,
 commit 6214883), and the stage ran again from the routed database. Each
-ECO round routes the whole block again, which costs the derivative about
-40 minutes a round.
+ECO round routes the whole block again, which took the derivative 71.9
+minutes with two antenna rounds. The rounds so far::
+
+   round  corner       setup      hold   slew    cap  fanout  open
+   0      slow        -1.157    +0.118      2      0      12     0
+   0      fast        +2.584    +0.036      2      0      12     0
+   1      slow        -0.323    +0.279      2      0       5     0
+   1      fast        +2.683    +0.094      2      0       5     0
+
+Round 1 added, resized or moved 1,168 cells. Round 2 was running when this
+record was written, and the GDS, views and sign-off of the pass have not
+run.
 
 10 Open
 =======

@@ -186,7 +186,7 @@ The figures so far are below, beside release 2.0's.
 | Placed setup at slow / hold at fast, ideal clocks | | -0.670 / +0.072 ns (run place-1p-c); -0.535 / +0.071 ns (run pass-1p-a; -2.837 ns setup in run place-1p-a, before the read registers' selects moved to the pins) |
 | Setup at slow / hold at fast after the clock tree | | +0.175 / +0.077 ns, 42,836 cells, 59.45% (run pass-1p-a) |
 | Global route | no overflow | no overflow after 7 extra iterations, -0.084 / +0.094 ns after repair (run pass-1p-b); 43 in run pass-1p-a; runs groute-1p-a to -c overflowed in the macro channels |
-| Detailed route | 0 router violations | 0 router violations after 37.5 minutes, two antenna rounds (run pass-1p-b); setup at slow -1.157 ns at the ECO's first extraction |
+| Detailed route | 0 router violations | 0 router violations after 37.5 minutes, two antenna rounds (run pass-1p-b); extracted setup at slow -1.157 ns, -0.323 ns after ECO round 1, hold at fast +0.094 ns |
 
 The derivative synthesizes to 6,264 more cells than the base without
 buffers and ties (6,520 before the assertion guard of commit 58ab481, which
@@ -261,8 +261,10 @@ Open for release 3.0:
 
 * The derivative's timing ECO, GDS, views and sign-off have not finished,
   so neither goal (`die_area_um2`, `power_mw`) has been measured by
-  sign-off. After detailed routing its extracted setup at slow was -1.157 ns
-  (run pass-1p-b). Its logic fills the 528 um strip west of the macro
+  sign-off. After detailed routing its extracted setup at slow was
+  -1.157 ns, and -0.323 ns after the first ECO round, with two slew misses
+  (run pass-1p-b). Each ECO round routes the whole block again (72
+  minutes). Its logic fills the 528 um strip west of the macro
   column, while the channels hold only the cells that serve one macro, and
   global route needed 7 to 43 extra iterations (runs pass-1p-a and -b).
 * The derivative's SRAM clocks reach the top pair 0.55 ns before the other
