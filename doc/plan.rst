@@ -620,12 +620,16 @@ specification leaves unspecified may differ.
 8.6 Assertions
 --------------
 
-The derivative's line buffer asserts, in every simulation with ``scan_en``
-low, that a queued write never waits more than three cycles, that the queue
-never overflows, and that a macro never gets a read and a write at one edge.
-They are not judged while ``scan_en`` is high, because the chains then load
-the queue at random. A capture cycle that starts from shifted-in state,
-without a reset in between, is judged and can fail them.
+The derivative's line buffer asserts that a queued write never waits more
+than three cycles, that the queue never overflows, and that a macro never
+gets a read and a write at one edge. The assertions are judged from each
+reset until ``scan_en`` rises, and then rest until the next reset. Shift
+loads the queue and the read state at random, and the capture cycles of a
+scan test start from that state with no reset between patterns. A flag in
+each module, set while ``scan_en`` is high and cleared by reset, holds them
+off. The flag exists in simulation only. Synthesis reads the assertions in
+their earlier form, guarded by ``scan_en`` alone, because Yosys maps a
+different netlist when the text of the assertions it ignores changes.
 
 8.7 Clocking
 ------------

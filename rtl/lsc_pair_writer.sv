@@ -228,12 +228,35 @@ module lsc_pair_writer (
     assign waited[0] = wait_cycles[0] == 2'd3;
     assign waited[1] = wait_cycles[1] == 2'd3;
 
-    // Not judged while shifting, when the chains load the queue at random
+    // Shift loads the queue and its wait counts at random, and the capture
+    // cycles of a scan test keep that state, so the checks rest from the
+    // first shift cycle until the next reset. Synthesis reads the form
+    // without the flag, because the netlist Yosys maps depends on the text
+    // of the assertions it ignores.
+`ifdef SYNTHESIS
     always @(posedge clk) begin
         if (!scan_en) begin
             queue_wait: assert (!(|(stay & waited)));
             queue_overflow: assert (!(push && stay[0] && stay[1]));
         end
     end
+`else
+    logic shifted;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifted <= 1'b0;
+        end else if (scan_en) begin
+            shifted <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!scan_en && !shifted) begin
+            queue_wait: assert (!(|(stay & waited)));
+            queue_overflow: assert (!(push && stay[0] && stay[1]));
+        end
+    end
+`endif
 
 endmodule

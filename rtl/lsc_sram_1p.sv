@@ -223,11 +223,33 @@ module lsc_sram_1p (
     // Port collision
     // ------------------------------------------------------------------
 
-    // Not judged while shifting, when the chains load the queue at random
+    // Shift loads the read and write state at random, and the capture
+    // cycles of a scan test keep that state, so the check rests from the
+    // first shift cycle until the next reset. Synthesis reads the form
+    // without the flag, because the netlist Yosys maps depends on the text
+    // of the assertions it ignores.
+`ifdef SYNTHESIS
     always @(posedge clk) begin
         if (!scan_en) begin
             port_collision: assert (!(read_now && write_grant));
         end
     end
+`else
+    logic shifted;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifted <= 1'b0;
+        end else if (scan_en) begin
+            shifted <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!scan_en && !shifted) begin
+            port_collision: assert (!(read_now && write_grant));
+        end
+    end
+`endif
 
 endmodule

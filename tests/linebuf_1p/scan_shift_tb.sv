@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // scan_shift_tb.sv
-// Scan shift between two clean frames
+// Scan shift and capture between two clean frames
 // ----------------------------------------------------------------------
 
 module scan_shift_tb;
@@ -29,7 +29,7 @@ module scan_shift_tb;
   logic        main_tlast;
   logic        sts_tready;
 
-  // Random values of the shift cycles
+  // Random values of the shift and capture cycles
   logic        shift_raw_tvalid;
   logic        shift_raw_tready;
   logic [23:0] shift_raw_tdata;
@@ -63,17 +63,23 @@ module scan_shift_tb;
   logic        sts_tlast;
   logic        fault;
 
-  assign port_raw_tvalid  = scan_en ? shift_raw_tvalid  : raw_tvalid;
-  assign port_raw_tready  = scan_en ? shift_raw_tready  : raw_tready;
-  assign port_raw_tdata   = scan_en ? shift_raw_tdata   : raw_tdata;
-  assign port_raw_tuser   = scan_en ? shift_raw_tuser   : raw_tuser;
-  assign port_raw_tlast   = scan_en ? shift_raw_tlast   : raw_tlast;
-  assign port_main_tvalid = scan_en ? shift_main_tvalid : main_tvalid;
-  assign port_main_tready = scan_en ? shift_main_tready : main_tready;
-  assign port_main_tdata  = scan_en ? shift_main_tdata  : main_tdata;
-  assign port_main_tuser  = scan_en ? shift_main_tuser  : main_tuser;
-  assign port_main_tlast  = scan_en ? shift_main_tlast  : main_tlast;
-  assign port_sts_tready  = scan_en ? shift_sts_tready  : sts_tready;
+  // The tester drives the ports in shift and in capture
+  logic        capturing;
+  logic        tester;
+
+  assign tester = scan_en | capturing;
+
+  assign port_raw_tvalid  = tester ? shift_raw_tvalid  : raw_tvalid;
+  assign port_raw_tready  = tester ? shift_raw_tready  : raw_tready;
+  assign port_raw_tdata   = tester ? shift_raw_tdata   : raw_tdata;
+  assign port_raw_tuser   = tester ? shift_raw_tuser   : raw_tuser;
+  assign port_raw_tlast   = tester ? shift_raw_tlast   : raw_tlast;
+  assign port_main_tvalid = tester ? shift_main_tvalid : main_tvalid;
+  assign port_main_tready = tester ? shift_main_tready : main_tready;
+  assign port_main_tdata  = tester ? shift_main_tdata  : main_tdata;
+  assign port_main_tuser  = tester ? shift_main_tuser  : main_tuser;
+  assign port_main_tlast  = tester ? shift_main_tlast  : main_tlast;
+  assign port_sts_tready  = tester ? shift_sts_tready  : sts_tready;
 
   velvetleaf_lsc dut (
     .clk         (clk),
@@ -160,6 +166,7 @@ module scan_shift_tb;
     rst_n      = 1;
     scan_en    = 0;
     test_mode  = 0;
+    capturing  = 0;
     scan_in    = '0;
     blind      = 0;
     raw_tvalid = 0;
@@ -178,6 +185,8 @@ module scan_shift_tb;
 
   int seed;
   int shift_cycles;
+  int patterns;
+  int longest_shift;
   int errors;
 
   initial errors = 0;
@@ -421,6 +430,104 @@ module scan_shift_tb;
   endtask
 
   // ====================================================================
+  // Shift and capture
+  // ====================================================================
+
+  // A capture cycle runs the functional logic on the shifted state, with
+  // scan_en low and rst_n high. The counts below are the capture cycles in
+  // which an assertion's condition held.
+  int pattern;
+  int capture_cycle;
+  int capture_edges;
+  int capture_waits;
+  int capture_overflows;
+  int capture_collisions;
+
+  initial begin
+    pattern            = 0;
+    capture_cycle      = 0;
+    capture_edges      = 0;
+    capture_waits      = 0;
+    capture_overflows  = 0;
+    capture_collisions = 0;
+  end
+
+  always @(posedge clk)
+    if (capturing) begin
+      capture_edges++;
+      capture_cycle++;
+      if (|(dut.u_pair_writer.stay & dut.u_pair_writer.waited)) begin
+        capture_waits++;
+        $display("scan_shift: pattern %0d capture cycle %0d with test_mode %0d: queue_wait condition held",
+                 pattern, capture_cycle, test_mode);
+      end
+      if (dut.u_pair_writer.push && (&dut.u_pair_writer.stay)) begin
+        capture_overflows++;
+        $display("scan_shift: pattern %0d capture cycle %0d with test_mode %0d: queue_overflow condition held",
+                 pattern, capture_cycle, test_mode);
+      end
+      if (|(dut.read_now & dut.write_grant)) begin
+        capture_collisions++;
+        $display("scan_shift: pattern %0d capture cycle %0d with test_mode %0d: port_collision condition held",
+                 pattern, capture_cycle, test_mode);
+      end
+    end
+
+  task automatic capture_inputs();
+    shift_inputs();
+    shift_raw_tvalid  <= 0;
+    shift_main_tvalid <= 0;
+  endtask
+
+  // rst_n stays high from the first shift to the end of the last capture,
+  // as on a tester, and falls with scan_en low after it
+  task automatic shift_and_capture(int count, int longest);
+    logic [31:0] bits;
+    int cycles;
+    int edges;
+    blind = 1;
+    for (pattern = 1; pattern <= count; pattern++) begin
+      cycles = 1 + int'(shift32() % 32'(longest));
+      edges = shift_edges;
+      $display("scan_shift: pattern %0d shift of %0d cycles at %0t", pattern, cycles, $realtime);
+      scan_en <= 1;
+      test_mode <= 1;
+      capturing <= 0;
+      repeat (cycles) begin
+        shift_inputs();
+        @(negedge clk);
+      end
+      if (shift_edges - edges != cycles)
+        fail($sformatf("pattern %0d: %0d shift edges, %0d intended", pattern, shift_edges - edges, cycles));
+
+      bits = shift32();
+      cycles = 1 + int'(bits[15:0] % 16'd3);
+      edges = capture_edges;
+      capture_cycle = 0;
+      $display("scan_shift: pattern %0d capture of %0d cycles with test_mode %0d at %0t",
+               pattern, cycles, bits[16], $realtime);
+      scan_en <= 0;
+      test_mode <= bits[16];
+      capturing <= 1;
+      repeat (cycles) begin
+        capture_inputs();
+        @(negedge clk);
+      end
+      if (capture_edges - edges != cycles)
+        fail($sformatf("pattern %0d: %0d capture edges, %0d intended", pattern, capture_edges - edges, cycles));
+    end
+
+    rst_n <= 0;
+    test_mode <= 0;
+    capturing <= 0;
+    scan_in <= '0;
+    @(negedge clk);
+    blind = 0;
+    $display("scan_shift: %0d patterns done, %0d shift edges, %0d capture edges, conditions held in capture: queue_wait %0d, queue_overflow %0d, port_collision %0d",
+             count, shift_edges, capture_edges, capture_waits, capture_overflows, capture_collisions);
+  endtask
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
@@ -431,6 +538,10 @@ module scan_shift_tb;
       seed = 1;
     if (!$value$plusargs("shift_cycles=%d", shift_cycles))
       shift_cycles = 3000;
+    if (!$value$plusargs("patterns=%d", patterns))
+      patterns = 0;
+    if (!$value$plusargs("longest_shift=%d", longest_shift))
+      longest_shift = 700;
     raw_random   = xorshift(32'(seed) * 32'h9e37_79b9 + 32'h7f4a_7c15);
     shift_random = xorshift(raw_random ^ 32'h2f6b_3c1d);
     main_pipe.seed(raw_random);
@@ -443,9 +554,15 @@ module scan_shift_tb;
     wait_cycles(4);
     rst_n <= 1;
     wait_cycles(4);
-    clean_frame("before shift");
 
-    shift(shift_cycles);
+    // With patterns given, shift and capture in turn, else one long shift
+    if (patterns > 0) begin
+      clean_frame("before patterns");
+      shift_and_capture(patterns, longest_shift);
+    end else begin
+      clean_frame("before shift");
+      shift(shift_cycles);
+    end
 
     // Back to functional operation through a reset
     wait_cycles(3);
@@ -453,7 +570,7 @@ module scan_shift_tb;
     wait_cycles(4);
     main_pipe.flush();
     raw_lines_sent = 0;
-    clean_frame("after shift");
+    clean_frame(patterns > 0 ? "after patterns" : "after shift");
     finish_run();
   end
 

@@ -216,13 +216,17 @@ def shift_bench():
     return verilate(out, spec, "scan_shift_tb", files + SHIFT_SOURCES)
 
 
-def shift_run(binary, seed):
+def scan_run(binary, name, plusargs):
     period = json.loads(DESIGN.read_text())["clocks"][0]["period_ns"]
-    command = [str(binary), f"+seed={seed}", f"+shift_cycles={SHIFT_CYCLES}", f"+period_ns={period}"]
+    command = [str(binary), *plusargs, f"+period_ns={period}"]
     result = subprocess.run(command, capture_output=True, text=True, timeout=60, cwd=ROOT)
     output = result.stdout + result.stderr
-    (binary.parent.parent / f"seed_{seed}.log").write_text(output)
-    return seed, period, result.returncode, output
+    (binary.parent.parent / f"{name}.log").write_text(output)
+    return period, result.returncode, output
+
+
+def shift_run(binary, seed):
+    return (seed, *scan_run(binary, f"seed_{seed}", [f"+seed={seed}", f"+shift_cycles={SHIFT_CYCLES}"]))
 
 
 def shift_verdict(seed, period, code, output):
@@ -261,3 +265,99 @@ def test_scan_shift_leaves_assertions_quiet(shift_bench):
                     for seed, (waits, overflows, collisions) in held.items()))
     assert sum(1 for waits, _, _ in held.values() if waits > 0) >= 3, \
         "fewer than three seeds held a queued write past three cycles in shift"
+
+
+# ======================================================================
+# Scan shift and capture
+# ======================================================================
+
+# A tester shifts each pattern in and captures it with scan_en low and
+# rst_n high, with no reset between patterns, so the capture cycles run
+# the functional logic on the shifted state. About one seed in five holds
+# a queued write past three cycles in a capture cycle.
+CAPTURE_PATTERNS = 12
+LONGEST_SHIFT = 700
+LONGEST_CAPTURE = 3
+CAPTURE_SEEDS = range(1, 101)
+
+CAPTURE_PHASE = re.compile(r"^scan_shift: pattern (\d+) (shift|capture) of (\d+) cycles"
+                           r"(?: with test_mode ([01]))? at (\d+)$", re.M)
+CAPTURE_HELD = re.compile(r"^scan_shift: pattern (\d+) capture cycle (\d+) with test_mode ([01]): "
+                          r"(queue_wait|queue_overflow|port_collision) condition held$", re.M)
+CAPTURE_DONE = re.compile(r"^scan_shift: (\d+) patterns done, (\d+) shift edges, (\d+) capture edges, "
+                          r"conditions held in capture: queue_wait (\d+), queue_overflow (\d+), "
+                          r"port_collision (\d+)$", re.M)
+CAPTURE_FRAME = re.compile(r"^scan_shift: (before|after) patterns frame clean at cycle \d+, \d+ records checked$",
+                           re.M)
+
+
+def capture_run(binary, seed):
+    plusargs = [f"+seed={seed}", f"+patterns={CAPTURE_PATTERNS}", f"+longest_shift={LONGEST_SHIFT}"]
+    return (seed, *scan_run(binary, f"capture_seed_{seed}", plusargs))
+
+
+def capture_verdict(seed, period, code, output):
+    """None for a clean run, else what went wrong first."""
+    phases = [(int(pattern), kind, int(cycles), mode, int(time))
+              for pattern, kind, cycles, mode, time in CAPTURE_PHASE.findall(output)]
+    failed = SHIFT_FAILED.search(output)
+    if failed:
+        time = int(failed.group(1))
+        started = [phase for phase in phases if phase[4] < time]
+        if not started:
+            return f"{failed.group(2)} failed before the patterns"
+        pattern, kind, cycles, mode, start = started[-1]
+        cycle = int((time - start) / (period * 1000)) + 1
+        if cycle > cycles:
+            return f"{failed.group(2)} failed {cycle - cycles} cycles after the capture of pattern {pattern}"
+        where = f"pattern {pattern} {kind} cycle {cycle} of {cycles}"
+        if kind == "capture":
+            where += f" with test_mode {mode}"
+        return f"{failed.group(2)} failed in {where}"
+    if code != 0 or "SCAN SHIFT FAIL" in output:
+        lines = [line for line in output.splitlines() if "FAIL" in line][:12]
+        return f"exited with {code}" + "".join(f"\n    {line}" for line in lines)
+
+    done = CAPTURE_DONE.search(output)
+    if not done or CAPTURE_FRAME.findall(output) != ["before", "after"]:
+        return "progress line missing"
+    order = [(pattern, kind) for pattern in range(1, CAPTURE_PATTERNS + 1) for kind in ("shift", "capture")]
+    if [(pattern, kind) for pattern, kind, _, _, _ in phases] != order:
+        return "pattern lines out of order or missing"
+    shifts = [cycles for _, kind, cycles, _, _ in phases if kind == "shift"]
+    captures = [(cycles, mode) for _, kind, cycles, mode, _ in phases if kind == "capture"]
+    if not all(1 <= cycles <= LONGEST_SHIFT for cycles in shifts):
+        return "shift length out of range"
+    if not all(1 <= cycles <= LONGEST_CAPTURE and mode in ("0", "1") for cycles, mode in captures):
+        return "capture length or test_mode out of range"
+    patterns, shift_edges, capture_edges, *held = map(int, done.groups())
+    if (patterns, shift_edges, capture_edges) != \
+            (CAPTURE_PATTERNS, sum(shifts), sum(cycles for cycles, _ in captures)):
+        return "edge counts differ from the pattern lines"
+    names = [name for _, _, _, name in CAPTURE_HELD.findall(output)]
+    if held != [names.count(name) for name in ("queue_wait", "queue_overflow", "port_collision")]:
+        return "held conditions differ from the summary"
+    if "SCAN SHIFT PASS" not in output.splitlines():
+        return "no pass line"
+    return None
+
+
+def test_scan_capture_leaves_assertions_quiet(shift_bench):
+    with ThreadPoolExecutor(max_workers=THREADS) as pool:
+        runs = list(pool.map(lambda seed: capture_run(shift_bench, seed), CAPTURE_SEEDS))
+
+    verdicts = {run[0]: capture_verdict(*run) for run in runs}
+    failures = [f"seed {seed}: {verdict}" for seed, verdict in verdicts.items() if verdict]
+    assert not failures, f"{len(failures)} of {len(runs)} seeds failed:\n" + "\n".join(failures)
+
+    # Capture must meet a held condition in some seeds, or the pass shows nothing
+    held = {seed: CAPTURE_HELD.findall(output) for seed, _, _, output in runs}
+    for seed, lines in held.items():
+        cycles = sorted({(int(pattern), int(cycle), mode) for pattern, cycle, mode, _ in lines})
+        names = [name for _, _, _, name in lines]
+        print(f"seed {seed}: {len(cycles)} capture cycles held a condition "
+              f"(queue_wait {names.count('queue_wait')}, queue_overflow {names.count('queue_overflow')}, "
+              f"port_collision {names.count('port_collision')})"
+              + "".join(f", pattern {pattern} cycle {cycle} test_mode {mode}" for pattern, cycle, mode in cycles))
+    assert sum(1 for lines in held.values() if lines) >= 5, \
+        "fewer than five seeds held an assertion's condition in a capture cycle"

@@ -172,11 +172,12 @@ The figures so far are below, beside release 2.0's.
 
 | Figure | Release 2.0 (run release-2.0e) | Derivative |
 |---|---|---|
-| Locked bench | 15 of 15 | 15 of 15 (run rtl-1p-b) |
-| Coverage, lines / branches | 558 of 558 / 198 of 198 | 634 of 634 / 251 of 254 (run rtl-1p-b; the bench never raises `scan_en`) |
-| Mutants, all / control | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (run rtl-1p-b; the survivor is caught by `tests/linebuf_units`) |
+| Locked bench | 15 of 15 | 15 of 15 (run rtl-1p-c) |
+| Coverage, lines / branches | 558 of 558 / 198 of 198 | 640 of 644 / 255 of 260 (run rtl-1p-c; the bench never raises `scan_en`) |
+| Mutants, all / control | 30 of 30 / 20 of 20 | 29 of 30 / 20 of 20 (run rtl-1p-c; the survivor is caught by `tests/linebuf_units`) |
 | Comparison with the base, every port in every cycle | | 17 of 17 scenarios equal (`tests/compare`) |
 | Line-buffer assertions through 3,000 shift cycles | | 40 of 40 seeds pass (`tests/linebuf_1p`); 12 of 40 failed with the assertions judged in shift |
+| Line-buffer assertions through twelve patterns of shift and capture | | 100 of 100 seeds pass (`tests/linebuf_1p`); 21 of 100 failed with the assertions judged whenever `scan_en` was low |
 | Synthesized cells (without buffers and ties) | 28,424 (26,614) | 41,376 (32,878) (run size-1p-b) |
 | Synthesized cell area | 472,697 um2 | 612,550 um2, 532,293 um2 without buffers and ties (run size-1p-b) |
 | Flops / clock gates | 5,370 / 141 | 5,789 / 156 (run size-1p-b) |
@@ -199,7 +200,10 @@ section 3). The planned
 size of both levels is the specification's 31,000 cells, and the size check
 bounds the synthesized cells, buffers and ties aside, at 46,500: the base
 has 26,614 (run size-a) and the derivative 32,878 (run size-1p-b, commit
-8b9c9c7; 33,134 in run size-1p-a on commit f0564d4).
+8b9c9c7; 33,134 in run size-1p-a on commit f0564d4). Synthesis of the
+current RTL repeats run size-1p-b's netlist byte for byte (run
+netlist-1p-a), because it reads the line-buffer assertions without the
+flag that holds them off after a shift.
 
 ## Targets and results
 
@@ -245,10 +249,11 @@ runs release-1.0 and release-1.1b.
 Release 3.0 is in progress. Closed so far: the derivative's specification
 (design plan, section 8; the interface specification's collision table),
 review rows R3-1 to R3-3 (doc/design_review.rst), its RTL, the locked bench
-with coverage and mutants on it (run rtl-1p-b), the comparison with the base
+with coverage and mutants on it (run rtl-1p-c), the comparison with the base
 in every cycle (`tests/compare`), the line buffer's assertions seen failing
-and judged only with `scan_en` low, which a scan-shift run of 40 seeds holds
-to (`tests/linebuf_1p`), the unit test that catches sign-off's survivor
+and judged from each reset until `scan_en` rises, which scan runs of 40
+seeds hold to, one long shift and twelve patterns of shift and capture
+(`tests/linebuf_1p`), the unit test that catches sign-off's survivor
 (`tests/linebuf_units`), the tag fault-injection and four-state runs on the
 derivative's RTL (derivative test plan, `tb/test_plan_1p.rst`), the flow
 of both levels with the base's stages unchanged (run base-check-a), and the
@@ -276,9 +281,6 @@ Open for release 3.0:
   xcheck-1p-a), neither yet on a routed netlist. The kit's 1P model holds
   `A_DOUT` through writes, so no simulation shows a design that relies on
   it.
-* A capture cycle right after a shift, with no reset in between, judges
-  the line buffer's assertions on the shifted-in state and can fail them in
-  RTL simulation (7 of 160 scratch runs, derivative test plan, section 7).
 * The derivative's top repeats the base's top except for the line-buffer
   slots (`duplicates`), because the base's RTL stays as released.
 * `make signoff` and `make release` now cover both levels, and have not
