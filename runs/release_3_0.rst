@@ -321,7 +321,66 @@ Round 1 added, resized or moved 1,168 cells. Round 2 was running when this
 record was written, and the GDS, views and sign-off of the pass have not
 run.
 
-10 Open
+10 Line-buffer assertions in scan capture
+=========================================
+
+A scan test shifts each pattern with ``scan_en`` and ``test_mode`` high and
+captures it with ``scan_en`` low and ``rst_n`` high, so the capture cycles
+start from the shifted-in queue with no reset between patterns. The guard
+of section 7 tested only the present value of ``scan_en``, and the first
+capture cycle judged that state as if it had come from functional operation.
+The new test ``test_scan_capture_leaves_assertions_quiet`` (twelve patterns
+of a shift of 1 to 700 cycles and a capture of 1 to 3 cycles, seeds 1 to
+100) gave on the RTL of commit 3a8debc::
+
+   AssertionError: 21 of 100 seeds failed:
+   seed 16: queue_wait failed in pattern 3 capture cycle 3 of 3 with test_mode 1
+   seed 30: queue_wait failed in pattern 7 capture cycle 2 of 2 with test_mode 0
+   seed 49: queue_wait failed in pattern 1 capture cycle 1 of 2 with test_mode 0
+
+Each module now keeps a simulation-only flag, set while ``scan_en`` is high
+and cleared by reset, and the assertions are judged only with both low
+(commit 0b27c65). The test then passes on all 100 seeds, and
+``queue_wait``'s condition still holds in 75 capture cycles of the same 21
+seeds. The shift test of section 7 passes on its 40 seeds with the same
+counts as before.
+
+Run netlist-1p-a synthesized the derivative from commit 0b27c65's RTL
+(``make -C flow synth CONFIG=config_1p.mk``) and repeated the netlist of
+runs size-1p-b and pass-1p-b byte for byte (MD5 ``f23858b0``, 41,376
+cells). Synthesis reads the assertions in the form of commit 3a8debc. Two
+forms that change the text Yosys reads gave other netlists of the same
+function, which were discarded.
+
+.. table:: Derivative netlist by the text synthesis reads
+
+   ============================================  ======  ===========
+   Text read by synthesis                        Cells   Netlist MD5
+   ============================================  ======  ===========
+   Guard on ``scan_en`` (commit 3a8debc, now)    41,376  f23858b0
+   Assertions and flag left out of synthesis     41,668  61186712
+   Guard on a wire equal to ``scan_en``          n/a     974218c4
+   ============================================  ======  ===========
+
+Run rtl-1p-c (``signoff run signoff/velvetleaf_lsc_1p.toml --only
+lock,design,bench,coverage,mutants``) on commit 0b27c65's RTL gave::
+
+   PASS  bench        15 of 15 items passed, 136 s
+   PASS  coverage     3 of 3 items passed, 155 s
+   PASS  mutants      2 of 2 items passed, 207 s
+         note: survivor 7 (all): rtl/lsc_sram_1p.sv:86: g_slot[2].u_sram.pair_address[5] stuck at 0 in 'half_pair == pair_address'
+
+Lines are 640 of 644 and branches 255 of 260. The locked bench never raises
+``scan_en``, so it reaches neither the lines that set the flags nor their
+branches. Its lock check was not applicable in the scratch copy that ran it,
+and ``signoff lock`` passed in the checkout.
+
+The base's ``lsc_sram_2p`` judges its collision assertion in every cycle,
+shift included. A scratch copy of the bench on the base ran both sequences
+on seeds 1 to 40 with no failure, and the assertion's condition held in no
+shift or capture cycle, so the base's RTL stays as released.
+
+11 Open
 =======
 
 The derivative's detailed routing, GDS, views and sign-off have not

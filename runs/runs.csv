@@ -103,3 +103,4 @@ pass-1p-b,groute,24,-0.084,-0.570,0.094,0,n/a,42872,59.33,bb83ad0
 pass-1p-b,droute,24,n/a,n/a,n/a,0,0,n/a,n/a,bb83ad0
 pass-1p-b,eco-round0,24,-1.157,n/a,0.036,n/a,n/a,43018,n/a,bb83ad0
 pass-1p-b,eco-round1,24,-0.323,n/a,0.094,n/a,0,43209,n/a,6214883
+netlist-1p-a,synth,24,n/a,n/a,n/a,n/a,n/a,41376,51.94,0b27c65
