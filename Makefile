@@ -15,7 +15,8 @@ PLACED_1P  = build/flow_1p/place/velvetleaf_lsc.odb
 
 .PHONY: test model-test bench-check bench-check-1p tag-fault flow-place flow-place-1p floorplan-check \
         floorplan-check-1p early early-1p script-tests scan-flush scan-flush-1p enable-slack xcheck \
-        place views views-1p both-views signoff signoff-base signoff-1p release clean
+        place views views-1p both-views signoff signoff-chain-base signoff-chain-1p signoff-base \
+        signoff-1p release release-chain-base release-chain-1p clean
 
 # ======================================================================
 # Continuous integration
@@ -88,8 +89,9 @@ xcheck:
 # Every stage to GDS and the hand-off views of both levels, built side by
 # side, then the sign-off command of each, which writes its figures to
 # runs/signoff.csv, and the project's own checks on each final database.
-# Each step runs even when an earlier one fails, and the target fails if
-# any did.
+# Each level's chain runs on its own (make -k), so a stage that stops in
+# one level stops only that level's sign-off. Each check runs even when an
+# earlier one fails, and the target fails if any step did.
 FINAL     = build/flow/finish/velvetleaf_lsc.odb
 VIEWS     = build/flow/views
 FINAL_1P  = build/flow_1p/finish/velvetleaf_lsc.odb
@@ -103,13 +105,16 @@ views-1p:
 	$(MAKE) -j 1 -C flow views $(FLOW_1P) THREADS=$(THREADS)
 
 both-views:
-	$(MAKE) -j 2 views views-1p
+	$(MAKE) -k -j 2 views views-1p
 
-signoff: both-views
-	@status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-1p || status=1; \
-	exit $$status
+signoff:
+	$(MAKE) -k -j 2 signoff-chain-base signoff-chain-1p
+
+signoff-chain-base: views
+	$(MAKE) signoff-base
+
+signoff-chain-1p: views-1p
+	$(MAKE) signoff-1p
 
 signoff-base:
 	@status=0; \
@@ -143,12 +148,16 @@ signoff-1p:
 	exit $$status
 
 # The release bars on the same build: nothing may be open. On a block of
-# over 10,000 cells they leave out the kit's extra DRC rules.
-release: both-views
-	@status=0; \
-	$(SIGNOFF) -j $(THREADS) --release --out build/signoff_release || status=1; \
-	$(SIGNOFF_1P) -j $(THREADS) --release --out build/signoff_release_1p || status=1; \
-	exit $$status
+# over 10,000 cells they leave out the kit's extra DRC rules. As for
+# sign-off, each level's chain runs on its own.
+release:
+	$(MAKE) -k -j 2 release-chain-base release-chain-1p
+
+release-chain-base: views
+	$(SIGNOFF) -j $(THREADS) --release --out build/signoff_release
+
+release-chain-1p: views-1p
+	$(SIGNOFF_1P) -j $(THREADS) --release --out build/signoff_release_1p
 
 # ======================================================================
 # Flow
