@@ -211,6 +211,7 @@ $(ECO_ODB): $(call stamp,$(BUILD)/droute/$(TOP).odb flow/eco.tcl flow/route_setu
 	done; \
 	test -f $(BUILD)/eco/done && test -f $@
 	@cat $(B)/eco/rounds.rpt
+	@if [ -f $(B)/eco/misses.rpt ]; then cat $(B)/eco/misses.rpt; fi
 
 $(FINISH_ODB): $(call stamp,$(BUILD)/eco/$(TOP).odb flow/finish.tcl) $(COMMON) $(STAMPS)/finish.settings
 	@mkdir -p $(@D)

@@ -7,8 +7,10 @@
 # and appends a line to rounds.rpt. Where every endpoint has
 # ECO_ACCEPT_MARGIN of setup and hold and no pin is over the Liberty
 # limits of slew or capacitance, or where ECO_ROUNDS rounds of
-# repair have run, the round writes STAGE_OUTPUT and the file done; it
-# fails instead where an endpoint is below zero. Otherwise it repairs
+# repair have run, the round writes STAGE_OUTPUT and the file done. Where
+# an endpoint is still below zero or a net still open after the last
+# round, it also writes the file misses.rpt with the figures, so that GDS,
+# views and sign-off are still made and sign-off judges the misses. Otherwise it repairs
 # slew, capacitance, setup and hold with the ECO margins, places only new
 # and resized cells, routes the block again (see the note at the wires)
 # and writes the next round's input. Each round is a session of its own,
@@ -124,6 +126,22 @@ proc open_nets {} {
     return [lsort -unique $nets]
 }
 
+# Removes the wire of every signal net; returns how many it removed
+proc remove_signal_wires {} {
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    return $removed
+}
+
 # Each cell's master, place and orientation
 proc cell_states {} {
     set states [dict create]
@@ -167,11 +185,8 @@ set_propagated_clock [all_clocks]
 set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
 
 # Global routing estimates the nets that repair will add or change, and
-# extraction replaces the estimate on every routed net. On a block that
-# an earlier round had routed, this global route left some pins without a
-# route (EST-0026), and repair stopped on one of those nets (RSZ-0074):
-# a second round of repair is open. Estimates from placement, with the
-# block routed globally again after repair, avoided that but left five
+# extraction replaces the estimate on every routed net. Estimates from
+# placement, with the block routed globally again after repair, left five
 # Metal5 shorts after detailed routing, where this way left none.
 global_route -grid_origin [list 0 $origin] -start_incremental
 estimate_parasitics -global_routing
@@ -213,11 +228,19 @@ if {$met || $round >= $rounds} {
     foreach name {summary setup hold electrical} {
         file copy -force $dir/$name.rpt $eco_dir/$name.rpt
     }
+    set misses {}
     if {[worst_of $slacks setup] < 0 || [worst_of $slacks hold] < 0} {
-        error "eco: below zero after $round rounds: [slack_line $slacks]"
+        lappend misses "eco: miss: below zero after $round rounds: [slack_line $slacks]"
     }
     if {[llength $opens] > 0} {
-        error "eco: open after $round rounds: $opens"
+        lappend misses "eco: miss: open after $round rounds: $opens"
+    }
+    file delete $eco_dir/misses.rpt
+    if {[llength $misses] > 0} {
+        set channel [open $eco_dir/misses.rpt w]
+        puts $channel [join $misses "\n"]
+        close $channel
+        puts [join $misses "\n"]
     }
     if {!$met} {
         puts "eco: warning: margin of $margin ns or the Liberty limits not met after $round rounds"
@@ -244,6 +267,31 @@ if {$timed} {
 # ======================================================================
 # Repair
 # ======================================================================
+
+# A round's incremental global route (below) runs while the nets still
+# have their wires, so it routes only the nets that repair creates: a net
+# whose cell repair resized or moved keeps its old guides, which may miss
+# the pin's new place. Repair builds each net's tree from the stored guides
+# and stops (RSZ-0074) on such a net. So every round after the first
+# removes the signal wires before repair, routes the block globally from
+# scratch, as the route stage does, and reads its extracted parasitics
+# back for timing. Round 0 reads the guides of the route stage, whose
+# incremental routes ran before any wire was drawn (its estimates found a
+# route to every pin on both levels, with no EST-0026).
+set removed 0
+if {$round > 0} {
+    global_route -end_incremental
+    incr removed [remove_signal_wires]
+    pin_access
+    global_route -grid_origin [list 0 $origin] -congestion_iterations 100 \
+        -congestion_report_file $dir/congestion_global.rpt -verbose
+    global_route -grid_origin [list 0 $origin] -start_incremental
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        read_spef -corner $corner $dir/$corner.spef
+    }
+    puts [format "eco: round %d routed globally again: wires of %d nets removed before repair" $round $removed]
+}
 
 set before [cell_states]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -282,17 +330,7 @@ dict for {name state} $after {
         incr changed
     }
 }
-set removed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-    }
-}
+incr removed [remove_signal_wires]
 puts [format "eco: round %d repair: %d cells before, %d after, %d new, resized or moved; wires of %d nets removed" \
     [expr {$round + 1}] [dict size $before] [dict size $after] $changed $removed]
 

@@ -99,7 +99,15 @@ clock gates on those enables (design plan, section 5.2, run gate-a: bench
 `CORE_HEIGHT`). The ECO stage routes again any net whose extraction does
 not reach all of its pins, which run release-2.0c had failed sign-off's
 parasitics check on (record "Release 2.0: outline, register gating and
-sign-off").
+sign-off"). Each ECO round after the first removes the signal wires
+before it repairs and routes the block globally from scratch, because a
+round's incremental global route leaves the guides of nets whose cells
+repair resized or moved short of the pins, and the next round's repair
+stopped on such a net (RSZ-0074; release 3.0 record, section 11). Where
+an endpoint is still below zero or a net still open after the last
+round, the stage writes its database and the misses with their figures
+(`eco/misses.rpt`), and GDS, views and sign-off follow, so that sign-off
+judges them.
 
 Run release-2.0e ended with SIGNOFF PASS for `velvetleaf_lsc` (29
 checks passed, DRC with the kit's extra rules among them; not applicable:
@@ -391,8 +399,8 @@ SRAM's views come from the kit in `$PDK_ROOT/ihp-sg13g2`.
 | Command | Does |
 |---|---|
 | `make test` | The test command of continuous integration: model tests (with the derivative's comparison, assertion and unit tests), `signoff` lock, design, bench, coverage and mutants on both levels, the tag fault-injection run, the flow of both levels through placement, their floorplan checks and early sign-off runs, and the project scripts on the placed databases |
-| `make signoff` | Every stage to GDS and the hand-off views of both levels, side by side in `build/flow/` and `build/flow_1p/`, then `signoff run` and the project's checks on each final database and its views (several hours); `make signoff-base` and `make signoff-1p` judge one level's finished build |
-| `make release` | `signoff run --release` of both levels on the same builds, in `build/signoff_release/` and `build/signoff_release_1p/` |
+| `make signoff` | Every stage to GDS and the hand-off views of both levels, side by side in `build/flow/` and `build/flow_1p/`, then `signoff run` and the project's checks on each final database and its views (several hours). Each level's chain runs on its own, so a stage that stops in one level stops only that level's sign-off, and the target fails if any step did. `make signoff-base` and `make signoff-1p` judge one level's finished build |
+| `make release` | `signoff run --release` of both levels on the same builds, in `build/signoff_release/` and `build/signoff_release_1p/`, each level's chain on its own |
 | `make flow-place-1p`, `make views-1p` | The derivative's flow through placement, or to its hand-off views |
 | `make tag-fault` | Tag bits flipped in the line-buffer SRAM models of both levels (`tests/fault/`) |
 | `make bench-check-1p` | `signoff` lock, design, bench, coverage and mutants on the derivative `velvetleaf_lsc_1p` |
