@@ -380,11 +380,121 @@ shift included. A scratch copy of the bench on the base ran both sequences
 on seeds 1 to 40 with no failure, and the assertion's condition held in no
 shift or capture cycle, so the base's RTL stays as released.
 
-11 Open
+11 Both levels' make signoff from a clean checkout
+==================================================
+
+Run clean-3a built commit 239e475 in a fresh clone with an empty build
+folder: ``make views`` and ``make views-1p`` at 7 threads side by side, the
+stages of ``make signoff``. The base reached its views in 49 minutes, with
+the ECO rounds of run release-2.0e to the last digit (round 0 -> 2,
++0.352 ns setup at slow, +0.094 ns hold at fast). The derivative repeated
+run pass-1p-b through round 1's extraction (-0.323 ns setup at slow), and
+round 1's repair then stopped::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_41634_/Y' and net '_30650_' at grid (154800, 1854000): found route to 3 pins, expected 4
+
+In ``make signoff`` each level's chain runs on its own (commit 6c98f51),
+so that a stage that stops in one level leaves the other level's sign-off
+to run.
+
+Repair builds a net's tree from the stored global route, the guides. In
+round 1 the estimate found no route to some pin of 94 nets (``EST-0026``),
+and in round 0 of either level to none. Of the 94, the 40 with a pin whose
+shapes meet no guide of their net were read from round 1's input: all 44
+such pins sit on cells that round 0's repair had resized (16), moved (18)
+or both (10). Net ``_30650_``'s input pin of buffer ``fanout5682``, resized
+from ``sg13g2_buf_1`` to ``sg13g2_buf_2``, lies in the gcell below the
+net's guides. A round's incremental global route runs while the nets still
+have their old wires, and so routed only the nets that repair had created.
+
+Run eco-1p-a is round 1 alone on run clean-3a's round 1 input. A global
+route of the block with the wires in place routes no net (``Routed nets:
+0``), and repair stops on the same net. With every signal wire removed
+first, the block routes globally in 46 seconds with no overflow and repair
+goes through (the round's database was not kept).
+
+Each ECO round after the first removes the signal wires before repair,
+routes the block globally from scratch and reads its extracted parasitics
+back for timing; round 0 is as before (commit a06acc5). Where an endpoint is
+still below zero or a net open after the last round, the stage writes its
+database and ``eco/misses.rpt`` and the flow goes on to GDS, views and
+sign-off, which judge the misses.
+
+Runs clean-3b (base) and clean-1p-b (derivative) are ``make signoff
+THREADS=7`` on commit a06acc5 in a fresh clone, on a copy of run clean-3a's
+build folder: the stages up to detailed routing, whose inputs the commit
+does not change, were kept by their content stamps, and each level's ECO
+stage ran again. The base's ECO database came out byte for byte that of
+run clean-3a (MD5 ``b7720f14``), so its finish, GDS and views were kept,
+and its sign-off ended::
+
+   PASS  drc          3 of 3 items passed, 7173 s
+   figures: ... power_mw=31.594 period_ns=8.978 setup_slack_ns=0.3517 hold_slack_ns=0.06805
+   SIGNOFF PASS velvetleaf_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The scan flush (8 chains, 5,368 flops), the four-state check of both
+netlists, the enable slack, the floorplan check, the port timing and the
+views test passed after it, and ``runs/signoff.csv`` did not change. Run
+clean-3a's own ``make signoff-base`` had given the same verdict and figures
+(DRC in 7,434 s); its views test stopped there because pytest was not
+installed on the machine, and passed when run after installing it.
+
+The derivative's round 0 and its routing repeated run clean-1p-a byte for
+byte (round 1's input, MD5 ``d29825ef``), and the ECO ran all three rounds
+of repair::
+
+   round  corner       setup      hold   slew    cap  fanout  open
+   0      slow        -1.157    +0.118      2      0      12     0
+   0      fast        +2.584    +0.036      2      0      12     0
+   1      slow        -0.323    +0.279      2      0       5     0
+   1      fast        +2.683    +0.094      2      0       5     0
+   2      slow        -0.466    +0.098      0      0      23     0
+   2      fast        +2.612    -0.042      0      0      23     0
+   3      slow        -0.427    +0.247      0      0      12     0
+   3      fast        +2.659    +0.067      0      0      12     0
+
+Rounds 1 and 2 each removed every signal wire, routed the block globally
+from scratch (46 and 49 seconds, no overflow) and repaired it (119 and 238
+cells new, resized or moved). The detailed routes after the repairs of
+rounds 0, 1 and 2 took 54.4, 52.4 and 36.8 minutes, with two, three and
+three antenna rounds. After the last round the flow's own timing, which leaves
+``scan_en`` free, reads -0.427 ns of setup at slow, from ``scan_en``
+through eleven buffers into the scan enables of slot 0's read data, so the
+stage wrote::
+
+   eco: miss: below zero after 3 rounds: slow setup -0.427, slow hold +0.247, fast setup +2.659, fast hold +0.067
+
+and the flow went on to GDS and views. The views' function mode reads
+-0.211 ns of setup at slow (total -0.839 ns) and +0.067 ns of hold at fast;
+the shift mode meets both.
+
+The derivative's sign-off (``signoff run signoff/velvetleaf_lsc_1p.toml
+-j 7 --record``) failed two checks::
+
+   FAIL  antenna      0 of 1 items passed, 196 s
+         fail nets: 1 nets break an antenna rule: g_slot[0].u_sram.queue_data[29] on Metal2 at channel_buffer_6755237/A (ratio 354.79, at most 200.00)
+   FAIL  slack        38 of 39 items passed, 299 s
+         fail setup/func/slow_1p08V_125C: -0.21119 ns (at least 0), g_slot[0].u_sram.read_address[2]_reg/Q to g_slot[1].u_sram.pair_data[43]_reg/D; 6 of 12566 endpoints miss, by 0.8391 ns in all
+
+Lock, design, size, structure, equivalence, placement, bench, crossings,
+grid, parasitics, electrical, corners, coverage, RTL, power, macros,
+exceptions, clocks, constraints, SDC, routing, gate-level simulation (24
+of 24), IR drop, mutants (the same survivor 7) and LVS passed. DRC with
+the kit's extra rules, the goals (``die_area_um2``, ``power_mw``) and the
+figures had not ended when this record was written, so neither goal is
+measured yet.
+The flow's own antenna check after round 2's routing had listed the same
+net after its three antenna rounds (``ANTENNA_ROUNDS``), and the ECO stage
+counts no antenna violation when it accepts a round. The scan flush on the
+final database (8 chains, 5,787 flops, all intact) and the four-state check
+on the final netlist (632 cycles, no unknown control output) passed, run
+with ``make signoff-1p``'s commands beside the sign-off run.
+
+12 Open
 =======
 
-The derivative's detailed routing, GDS, views and sign-off have not
-finished, nor the gate-level, scan and four-state checks on its netlists.
-The next floorplan step is to keep only a band in front of each pin row for
+The derivative misses setup in the function mode at slow by 0.211 ns and
+one antenna rule at sign-off (section 11), so neither it nor release 3.0 is
+signed off. The next floorplan step is to keep only a band in front of each pin row for
 the macros' cells (the flow's ``CHANNEL_RESERVE``) and let the rest of each
 channel take logic.

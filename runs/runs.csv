@@ -104,3 +104,15 @@ pass-1p-b,droute,24,n/a,n/a,n/a,0,0,n/a,n/a,bb83ad0
 pass-1p-b,eco-round0,24,-1.157,n/a,0.036,n/a,n/a,43018,n/a,bb83ad0
 pass-1p-b,eco-round1,24,-0.323,n/a,0.094,n/a,0,43209,n/a,6214883
 netlist-1p-a,synth,24,n/a,n/a,n/a,n/a,n/a,41376,51.94,0b27c65
+clean-3a,eco-2,24,0.352,0.000,0.094,n/a,0,34264,56.17,239e475
+clean-3a,final,24,0.352,0.000,0.068,n/a,n/a,34264,56.17,239e475
+clean-1p-a,groute,24,-0.084,-0.570,0.094,0,n/a,42872,59.33,239e475
+clean-1p-a,droute,24,n/a,n/a,n/a,0,0,n/a,n/a,239e475
+clean-1p-a,eco-round0,24,-1.157,n/a,0.036,n/a,n/a,43018,n/a,239e475
+clean-1p-a,eco-round1,24,-0.323,n/a,0.094,n/a,0,43331,59.52,239e475
+clean-3b,eco-2,24,0.352,0.000,0.094,n/a,0,34264,56.17,a06acc5
+clean-3b,final,24,0.352,0.000,0.068,n/a,n/a,34264,56.17,a06acc5
+clean-1p-b,eco-round1,24,-0.323,n/a,0.094,n/a,0,43331,59.52,a06acc5
+clean-1p-b,eco-round2,24,-0.466,-8.977,-0.042,n/a,0,43894,59.66,a06acc5
+clean-1p-b,eco-round3,24,-0.427,-10.596,0.067,n/a,0,44328,59.80,a06acc5
+clean-1p-b,final,24,-0.211,-0.839,0.067,n/a,n/a,44328,59.80,a06acc5

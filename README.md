@@ -25,7 +25,7 @@ that signed it off. The repository keeps no tags.
 | 1.0 | 32de1f7 | The block as specified | release-1.0 | SIGNOFF PASS, `make release` passed |
 | 1.1 | d1e18b6 | Frame cause bits (interface specification, section 7.3), an all-layer functional ECO on release 1.0's final database, as level `velvetleaf_lsc_eco1` | release-1.1b | SIGNOFF PASS on both levels, `make release` passed |
 | 2.0 | 3deae70 | Release 1.1's function folded into the RTL, base layers re-spun on the same outline, pins, macro placement and limits, clock network rebuilt and registers gated for power | release-2.0e | SIGNOFF PASS with both power goals, release run passed |
-| 3.0 | in progress | Derivative level `velvetleaf_lsc_1p` with six single-port 512x64 line buffers and an outline about 30% smaller, beside the base level as released | none yet | RTL, tests and specification landed; flow not landed, not signed off |
+| 3.0 | in progress | Derivative level `velvetleaf_lsc_1p` with six single-port 512x64 line buffers and an outline about 30% smaller, beside the base level as released | none yet | RTL, tests, specification and flow landed; `make signoff` builds both levels, the base passes and the derivative's sign-off fails setup by 0.211 ns and one antenna rule (runs clean-3b, clean-1p-b) |
 
 Release 2.0 is the signed-off release: run release-2.0e built commit
 3deae70 with `make signoff THREADS=7` in a fresh clone with an empty build
@@ -102,8 +102,8 @@ parasitics check on (record "Release 2.0: outline, register gating and
 sign-off"). Each ECO round after the first removes the signal wires
 before it repairs and routes the block globally from scratch, because a
 round's incremental global route leaves the guides of nets whose cells
-repair resized or moved short of the pins, and the next round's repair
-stopped on such a net (RSZ-0074; release 3.0 record, section 11). Where
+repair resized or moved short of the pins, and repair stops on such a net
+(RSZ-0074; release 3.0 record, section 11). Where
 an endpoint is still below zero or a net still open after the last
 round, the stage writes its database and the misses with their figures
 (`eco/misses.rpt`), and GDS, views and sign-off follow, so that sign-off
@@ -169,12 +169,27 @@ violation, and its ECO's first extraction read -1.157 ns of setup at slow
 on wires that global route had estimated far shorter (release 3.0 record,
 section 9).
 
+`make signoff` on commit a06acc5 (runs clean-3b and clean-1p-b, release
+3.0 record, section 11) took the derivative through three ECO rounds, GDS,
+views and sign-off. The ECO rounds left -0.427 ns of setup at slow in the
+flow's own timing, which leaves `scan_en` free, and the stage listed the
+miss and went on. Sign-off's function mode reads -0.211 ns of setup at
+slow (6 of 12,566 endpoints, from slot 0's read address to slot 1's pair
+data) and one net over the antenna ratio on Metal2 (354.79 against 200).
+
 <img src="doc/layout_1p_placed.png" alt="Derivative placed" width="260">
 
 *Derivative placed (run pass-1p-a): the six single-port macros in a column
 of three back-to-back pairs against the east edge, each pair's pin rows
 facing one channel that opens west, the cells that serve one macro along
 its pin row, and the logic in the west strip.*
+
+<img src="doc/layout_1p_routed.png" alt="Derivative routed" width="260">
+
+*Derivative routed, routing usage shown: the ECO stage's database of run
+clean-1p-b (commit a06acc5), made by `make -C flow image-routed
+CONFIG=config_1p.mk`. Routing crowds the west strip and the mouths of the
+three channels.*
 
 The figures so far are below, beside release 2.0's.
 
@@ -196,6 +211,9 @@ The figures so far are below, beside release 2.0's.
 | Setup at slow / hold at fast after the clock tree | | +0.175 / +0.077 ns, 42,836 cells, 59.45% (run pass-1p-a) |
 | Global route | no overflow | no overflow after 7 extra iterations, -0.084 / +0.094 ns after repair (run pass-1p-b); 43 in run pass-1p-a; runs groute-1p-a to -c overflowed in the macro channels |
 | Detailed route | 0 router violations | 0 router violations after 37.5 minutes, two antenna rounds (run pass-1p-b); extracted setup at slow -1.157 ns, -0.323 ns after ECO round 1, hold at fast +0.094 ns |
+| ECO, extracted, flow's constraints | +0.352 / +0.094 ns after 1 round | -0.427 ns setup at slow, +0.067 ns hold at fast after 3 rounds, 44,328 cells, 59.80% (run clean-1p-b) |
+| Sign-off setup at slow / hold at fast, function mode | +0.3517 / +0.06805 ns | -0.211 ns, 6 of 12,566 endpoints, -0.839 ns in all / +0.0668 ns (run clean-1p-b) |
+| Sign-off antenna check | passes | 1 net over the ratio: `g_slot[0].u_sram.queue_data[29]` on Metal2 at `channel_buffer_6755237/A`, 354.79 against 200 (run clean-1p-b) |
 
 The derivative synthesizes to 6,264 more cells than the base without
 buffers and ties (6,520 before the assertion guard of commit 58ab481, which
@@ -252,7 +270,11 @@ Release 2.0 is signed off: run release-2.0e (commit 3deae70) gave SIGNOFF
 PASS for `velvetleaf_lsc` with both power goals, with `make signoff` from a
 fresh clone, the project's scripts passed on its final database, and the
 release run passed on the same build. Releases 1.0 and 1.1 are signed off by
-runs release-1.0 and release-1.1b.
+runs release-1.0 and release-1.1b. The base level built by the head's
+`make signoff` gives SIGNOFF PASS with run release-2.0e's figures to the
+last digit: run clean-3a from a fresh clone of commit 239e475, and run
+clean-3b on commit a06acc5, whose ECO database is byte for byte clean-3a's
+(release 3.0 record, section 11).
 
 Release 3.0 is in progress. Closed so far: the derivative's specification
 (design plan, section 8; the interface specification's collision table),
@@ -266,33 +288,45 @@ seeds hold to, one long shift and twelve patterns of shift and capture
 derivative's RTL (derivative test plan, `tb/test_plan_1p.rst`), the flow
 of both levels with the base's stages unchanged (run base-check-a), and the
 derivative's scan flush and four-state check before routing (runs
-flush-1p-a, xcheck-1p-a). CI runs the derivative's lock, design, bench,
+flush-1p-a, xcheck-1p-a) and on its final database and netlist, its flow
+to GDS and views, its gate-level simulation, LVS and IR drop at sign-off,
+and `make signoff` of both levels from one command (runs clean-3b and
+clean-1p-b). CI runs the derivative's lock, design, bench,
 coverage and mutants, its tests, and its flow through placement with the
 floorplan check and the early sign-off run.
 
 Open for release 3.0:
 
-* The derivative's timing ECO, GDS, views and sign-off have not finished,
-  so neither goal (`die_area_um2`, `power_mw`) has been measured by
-  sign-off. After detailed routing its extracted setup at slow was
-  -1.157 ns, and -0.323 ns after the first ECO round, with two slew misses
-  (run pass-1p-b). Each ECO round routes the whole block again (72
-  minutes). Its logic fills the 528 um strip west of the macro
-  column, while the channels hold only the cells that serve one macro, and
-  global route needed 7 to 43 extra iterations (runs pass-1p-a and -b).
+* The derivative misses timing and one antenna rule at sign-off (run
+  clean-1p-b, `make signoff` on commit a06acc5): setup in the function
+  mode at slow is -0.211 ns (6 of 12,566 endpoints, -0.839 ns in all, slot
+  0's read address into slot 1's pair data), and net
+  `g_slot[0].u_sram.queue_data[29]` has an antenna ratio of 354.79 on
+  Metal2 against 200. The flow's own antenna check after the last
+  routing listed the same net after its three antenna rounds, and the ECO
+  stage does not count antenna violations when it accepts a round. After three ECO rounds the flow's own timing reads
+  -0.427 ns of setup at slow (`scan_en` into slot 0's read data) and
+  +0.067 ns of hold at fast, under the ECO's 0.07 ns margin. Each ECO
+  round routes the whole block again (37 to 54 minutes). Its logic fills
+  the 528 um strip west of the macro column, while the channels hold only
+  the cells that serve one macro, and global route needed 7 to 43 extra
+  iterations (runs pass-1p-a and -b). DRC and the goals (`die_area_um2`,
+  `power_mw`) of that sign-off run had not ended when this was written, so
+  neither goal is measured yet.
 * The derivative's SRAM clocks reach the top pair 0.55 ns before the other
   pairs (1.82 ns ahead of the registers' mean against 1.17 to 1.26 ns), more
   than the macro's 1.05 ns input hold needs.
-* Gate-level simulation of the derivative's netlists has not run. Its scan
-  flush passed on the placed database (run flush-1p-a, 8 chains, 5,787
-  flops) and its four-state check on the synthesized netlist (run
-  xcheck-1p-a), neither yet on a routed netlist. The kit's 1P model holds
-  `A_DOUT` through writes, so no simulation shows a design that relies on
-  it.
+* The kit's 1P model holds `A_DOUT` through writes, so no simulation
+  shows a design that relies on it. Sign-off's gate-level simulation
+  passes on the derivative's final netlist (24 of 24, run clean-1p-b), as
+  do the scan flush on its final database (8 chains, 5,787 flops) and the
+  four-state check on its final netlist, run with `make signoff-1p`'s
+  commands beside that run (release 3.0 record, section 11).
 * The derivative's top repeats the base's top except for the line-buffer
   slots (`duplicates`), because the base's RTL stays as released.
-* `make signoff` and `make release` now cover both levels, and have not
-  been run on the derivative.
+* `make signoff` ran on both levels (runs clean-3b and clean-1p-b);
+  `make release` has not been run on the derivative, and its release run
+  would fail on the misses above.
 
 Closed for release 2.0: the fold of release 1.1 into the RTL, model, bench
 and vectors (run fold-a), the tag fault-injection run on `rtl/`, the
