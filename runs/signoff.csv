@@ -14,18 +14,3 @@ velvetleaf_lsc,setup_slack_ns,0.351704
 velvetleaf_lsc,synth_cells,28424
 velvetleaf_lsc,timed_endpoints,26980
 velvetleaf_lsc,wire_length_um,2.45755e+06
-velvetleaf_lsc_eco1,bench_gross_latency_cycles,3
-velvetleaf_lsc_eco1,bench_line_cycles,960
-velvetleaf_lsc_eco1,cell_area_um2,692342
-velvetleaf_lsc_eco1,core_area_um2,3.93475e+06
-velvetleaf_lsc_eco1,die_area_um2,4.02136e+06
-velvetleaf_lsc_eco1,excepted_endpoints,4472
-velvetleaf_lsc_eco1,exceptions,6
-velvetleaf_lsc_eco1,hold_slack_ns,0.0979
-velvetleaf_lsc_eco1,max_delays_ns,48.978
-velvetleaf_lsc_eco1,period_ns,8.978
-velvetleaf_lsc_eco1,power_mw,44.7582
-velvetleaf_lsc_eco1,setup_slack_ns,0.474268
-velvetleaf_lsc_eco1,synth_cells,28578
-velvetleaf_lsc_eco1,timed_endpoints,26958
-velvetleaf_lsc_eco1,wire_length_um,2.48899e+06
