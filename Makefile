@@ -142,9 +142,9 @@ signoff-1p:
 	python3 scripts/enable_slack.py $(FINAL_1P) --config flow/config_1p.mk --design $(DESIGN_1P) --spef-slow $(VIEWS_1P)/velvetleaf_lsc_slow.spef \
 	    --spef-fast $(VIEWS_1P)/velvetleaf_lsc_fast.spef --report build/scripts/enable_slack_1p.rpt || status=1; \
 	$(MAKE) -C flow check-floorplan $(FLOW_1P) THREADS=$(THREADS) || status=1; \
-	python3 scripts/port_timing.py $(VIEWS_1P) --out build/scripts/port_timing_1p \
+	python3 scripts/port_timing.py $(VIEWS_1P) --config flow/config_1p.mk --out build/scripts/port_timing_1p \
 	    --report build/scripts/port_timing_1p.rpt || status=1; \
-	PORT_TIMING_VIEWS=$(abspath $(VIEWS_1P)) python3 -m pytest -q -m views tests/test_project_scripts.py || status=1; \
+	PORT_TIMING_VIEWS=$(abspath $(VIEWS_1P)) PORT_TIMING_CONFIG=$(abspath flow/config_1p.mk) python3 -m pytest -q -m views tests/test_project_scripts.py || status=1; \
 	exit $$status
 
 # The release bars on the same build: nothing may be open. On a block of

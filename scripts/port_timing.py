@@ -47,6 +47,7 @@ SESSIONS = [
 ]
 
 SETTING = re.compile(r"^([A-Z_][A-Z0-9_]*)\s*(\?|:)?=\s*(.*?)\s*$")
+INCLUDE = re.compile(r"^include\s+(\S+)\s*$")
 REFERENCE = re.compile(r"\$\((\w+)\)")
 NUMBER = r"(-?\d+\.\d+)"
 TAG = r"^port_timing: (\w+) (\w+) (\w+) "
@@ -81,10 +82,17 @@ def fail(messages):
 
 def read_settings(path):
     values = {}
-    for line in Path(path).read_text().splitlines():
-        match = SETTING.match(line.split("#", 1)[0])
-        if match and not (match.group(2) == "?" and match.group(1) in values):
-            values[match.group(1)] = match.group(3)
+
+    # A derivative's settings include the base's and override them
+    def read(path):
+        for line in Path(path).read_text().splitlines():
+            line = line.split("#", 1)[0]
+            if match := INCLUDE.match(line):
+                read(match.group(1).replace("$(FLOW_DIR)", str(Path(path).parent)))
+            elif (match := SETTING.match(line)) and not (match.group(2) == "?" and match.group(1) in values):
+                values[match.group(1)] = match.group(3)
+
+    read(path)
 
     def expand(text, depth=0):
         def value(match):
@@ -417,6 +425,7 @@ def main():
     parser = argparse.ArgumentParser(description="Clock arrival, clk capacitance, Liberty clock-tree arcs "
                                                  "and port slack from a finished build's hand-off views")
     parser.add_argument("views", nargs="?", default=str(ROOT / "build" / "flow" / "views"))
+    parser.add_argument("--config", default=str(CONFIG), help="flow settings of the level (default flow/config.mk)")
     parser.add_argument("--run", default="", help="run name for the table titles")
     parser.add_argument("--rst", action="store_true", help="tables for the integration notes")
     parser.add_argument("--report", default=None, metavar="FILE")
@@ -426,7 +435,7 @@ def main():
 
     start = time.time()
     views = Path(args.views).absolute()
-    settings = read_settings(CONFIG)
+    settings = read_settings(args.config)
 
     # Inputs
     if not views.is_dir():

@@ -358,6 +358,7 @@ def test_check_floorplan_fails_on_turned_macro(tmp_path):
 # ======================================================================
 
 VIEWS = Path(os.environ.get("PORT_TIMING_VIEWS", ROOT / "build" / "flow" / "views"))
+VIEWS_CONFIG = Path(os.environ.get("PORT_TIMING_CONFIG", ROOT / "flow" / "config.mk"))
 VIEW_FILES = ["velvetleaf_lsc.v", "velvetleaf_lsc_slow.spef", "velvetleaf_lsc_fast.spef",
               "velvetleaf_lsc_func.sdc", "velvetleaf_lsc_shift.sdc"] + \
              [f"velvetleaf_lsc_{mode}_{corner}.lib" for mode in ("func", "shift") for corner in ("slow", "fast")]
@@ -367,7 +368,7 @@ VIEW_FILES = ["velvetleaf_lsc.v", "velvetleaf_lsc_slow.spef", "velvetleaf_lsc_fa
 def test_port_timing_passes_on_views(tmp_path):
     require("openroad", inputs=[VIEWS / name for name in VIEW_FILES])
     report = tmp_path / "port_timing.rpt"
-    code, output = run("port_timing.py", VIEWS, "--out", tmp_path, "--report", report)
+    code, output = run("port_timing.py", VIEWS, "--config", VIEWS_CONFIG, "--out", tmp_path, "--report", report)
     assert code == 0
     assert "PORT TIMING PASS (6 sessions" in output
     assert re.search(r"^Registers, mean +\d+\.\d{3} ns +\d+\.\d{3} ns$", output, re.M)

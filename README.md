@@ -449,7 +449,7 @@ SRAM's views come from the kit in `$PDK_ROOT/ihp-sg13g2`.
 | `python3 scripts/stage_power.py DB --parasitics placement --out DIR` | Power of a stage's database on the bench's workload run (also `--parasitics global_route`, or `--spef` for a routed one) |
 | `python3 scripts/clock_power.py REPORT.json --odb DB ...` | Power and clock tree split by cause, from a sign-off power run (record "Release 1.1: where the clock power goes") |
 | `python3 scripts/clock_buffers.py` | Clock buffer slews and the buffer distance from the Liberty and the clock wire |
-| `python3 scripts/port_timing.py build/flow/views` | Clock arrival, `clk` capacitance, the timing models' clock-tree arcs and the worst port slack by group, from the hand-off views (integration notes, sections 4.2 and 4.3) |
+| `python3 scripts/port_timing.py build/flow/views` | Clock arrival, `clk` capacitance, the timing models' clock-tree arcs and the worst port slack by group, from the hand-off views (integration notes, sections 4.2 and 4.3); the derivative's with `build/flow_1p/views --config flow/config_1p.mk` |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content of
 their inputs changes. `THREADS` defaults to 7, so that two builds fit the
