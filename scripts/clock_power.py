@@ -18,6 +18,8 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
+from flow_settings import read_settings, shown
+
 ROOT = Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "flow" / "config.mk"
 MODE_SDC = ROOT / "constraints" / "func.sdc"
@@ -56,8 +58,6 @@ SLEW_BINS_PS = (50, 75, 100, 125, 150)
 PASSED_CLASSES = ((0.99, "0.99 and over"), (0.5, "0.5 to 0.99"), (0.05, "0.05 to 0.5"), (0.0, "under 0.05"))
 COSTLIEST = 10
 
-SETTING = re.compile(r"^([A-Z_][A-Z0-9_]*)\s*(\?|:)?=\s*(.*?)\s*$")
-REFERENCE = re.compile(r"\$\((\w+)\)")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 TOOL_ERROR = re.compile(r"^(\[ERROR|Error)")
 RECORD_FIELDS = {"session": 5, "net": 8, "cell": 11, "named": 3, "registers": 2, "libcell": 3,
@@ -72,13 +72,6 @@ def fail(message):
 
 def say(message):
     print(f"clock_power: {message}", file=sys.stderr)
-
-
-def shown(path):
-    try:
-        return str(Path(path).absolute().relative_to(Path.cwd()))
-    except ValueError:
-        return str(path)
 
 
 def need_file(path, what):
@@ -100,26 +93,6 @@ def number(text, where):
 # ======================================================================
 # Flow settings
 # ======================================================================
-
-
-def read_settings(path):
-    values = {}
-    for line in Path(path).read_text().splitlines():
-        match = SETTING.match(line.split("#", 1)[0])
-        if match and not (match.group(2) == "?" and match.group(1) in values):
-            values[match.group(1)] = match.group(3)
-
-    def expand(text, depth=0):
-        def value(match):
-            name = match.group(1)
-            if name in values and depth < 10:
-                return expand(values[name], depth + 1)
-            if name in os.environ:
-                return os.environ[name]
-            fail(f"{name} is neither set in {shown(path)} nor in the environment")
-        return REFERENCE.sub(value, text)
-
-    return {name: expand(text) for name, text in values.items()}
 
 
 def corner_libraries(settings, args):
@@ -1103,7 +1076,7 @@ def main():
         fail("openroad not found")
     power = read_instances(args.instances or report.parent / "power" / "instances.tsv")
     activity = read_activity(args.activity or report.parent / "activity" / "activity.tcl")
-    settings = read_settings(CONFIG)
+    settings = read_settings(CONFIG, fail)
     libraries = corner_libraries(settings, args)
     volts = nominal_voltage(libraries["typical"][0])
     out = Path(args.out).absolute()

@@ -14,6 +14,8 @@ import sys
 import time
 from pathlib import Path
 
+from flow_settings import read_settings, shown
+
 ROOT = Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "flow" / "config.mk"
 DESIGN = ROOT / "design.json"
@@ -29,9 +31,6 @@ GROUPS = {
 }
 CHECKS = {"slow": ["setup"], "fast": ["setup", "hold"]}
 
-SETTING = re.compile(r"^([A-Z_][A-Z0-9_]*)\s*(\?|:)?=\s*(.*?)\s*$")
-INCLUDE = re.compile(r"^include\s+(\S+)\s*$")
-REFERENCE = re.compile(r"\$\((\w+)\)")
 SESSION = re.compile(r"^enable_slack: (\w+) clocks (ideal|propagated) parasitics (spef|placement) "
                      r"clock_loads (\d+) period ([\d.]+)$")
 OBJECTS = re.compile(r"^enable_slack: (\w+) objects beat (\d+) advance (\d+) gates (\d+) read_enables (\d+)$")
@@ -40,49 +39,10 @@ DONE = re.compile(r"^enable_slack: (\w+) done$")
 TOOL_ERROR = re.compile(r"^(\[ERROR|Error)")
 
 
-def shown(path):
-    try:
-        return str(Path(path).absolute().relative_to(Path.cwd()))
-    except ValueError:
-        return str(path)
-
-
 def fail(message):
     print(f"enable_slack: {message}")
     print("ENABLE SLACK FAIL")
     sys.exit(1)
-
-
-# ======================================================================
-# Flow settings
-# ======================================================================
-
-
-def read_settings(path):
-    values = {}
-
-    # A derivative's settings include the base's and override them
-    def read(path):
-        for line in Path(path).read_text().splitlines():
-            line = line.split("#", 1)[0]
-            if match := INCLUDE.match(line):
-                read(match.group(1).replace("$(FLOW_DIR)", str(Path(path).parent)))
-            elif (match := SETTING.match(line)) and not (match.group(2) == "?" and match.group(1) in values):
-                values[match.group(1)] = match.group(3)
-
-    read(path)
-
-    def expand(text, depth=0):
-        def value(match):
-            name = match.group(1)
-            if name in values and depth < 10:
-                return expand(values[name], depth + 1)
-            if name in os.environ:
-                return os.environ[name]
-            fail(f"{name} is neither set in {shown(path)} nor in the environment")
-        return REFERENCE.sub(value, text)
-
-    return {name: expand(text) for name, text in values.items()}
 
 
 # ======================================================================
@@ -208,7 +168,7 @@ def main():
     for path in (args.config, args.design):
         if not Path(path).is_file():
             fail(f"no file {path}")
-    settings = read_settings(args.config)
+    settings = read_settings(args.config, fail)
     design = json.loads(Path(args.design).read_text())
 
     # Sessions

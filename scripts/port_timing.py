@@ -13,6 +13,8 @@ import sys
 import time
 from pathlib import Path
 
+from flow_settings import read_settings, shown
+
 ROOT = Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "flow" / "config.mk"
 TCL = ROOT / "scripts" / "port_timing.tcl"
@@ -46,9 +48,6 @@ SESSIONS = [
     ("shift", "driven", ("slack",)),
 ]
 
-SETTING = re.compile(r"^([A-Z_][A-Z0-9_]*)\s*(\?|:)?=\s*(.*?)\s*$")
-INCLUDE = re.compile(r"^include\s+(\S+)\s*$")
-REFERENCE = re.compile(r"\$\((\w+)\)")
 NUMBER = r"(-?\d+\.\d+)"
 TAG = r"^port_timing: (\w+) (\w+) (\w+) "
 SESSION = re.compile(TAG + rf"session period {NUMBER}$")
@@ -61,13 +60,6 @@ TOOL_PROBLEM = re.compile(r"^(\[ERROR|\[WARNING|Error)")
 CLOCK_DRIVER = re.compile(r"^set_driving_cell .*\[get_ports \{?" + CLOCK + r"\}?\]\s*$")
 
 
-def shown(path):
-    try:
-        return str(Path(path).absolute().relative_to(Path.cwd()))
-    except ValueError:
-        return str(path)
-
-
 def fail(messages):
     for message in messages:
         print(f"port_timing: {message}")
@@ -76,35 +68,8 @@ def fail(messages):
 
 
 # ======================================================================
-# Flow settings and views
+# Views
 # ======================================================================
-
-
-def read_settings(path):
-    values = {}
-
-    # A derivative's settings include the base's and override them
-    def read(path):
-        for line in Path(path).read_text().splitlines():
-            line = line.split("#", 1)[0]
-            if match := INCLUDE.match(line):
-                read(match.group(1).replace("$(FLOW_DIR)", str(Path(path).parent)))
-            elif (match := SETTING.match(line)) and not (match.group(2) == "?" and match.group(1) in values):
-                values[match.group(1)] = match.group(3)
-
-    read(path)
-
-    def expand(text, depth=0):
-        def value(match):
-            name = match.group(1)
-            if name in values and depth < 10:
-                return expand(values[name], depth + 1)
-            if name in os.environ:
-                return os.environ[name]
-            fail([f"{name} is neither set in {shown(path)} nor in the environment"])
-        return REFERENCE.sub(value, text)
-
-    return {name: expand(text) for name, text in values.items()}
 
 
 def view_files(views, top):
@@ -435,7 +400,7 @@ def main():
 
     start = time.time()
     views = Path(args.views).absolute()
-    settings = read_settings(args.config)
+    settings = read_settings(args.config, lambda message: fail([message]))
 
     # Inputs
     if not views.is_dir():

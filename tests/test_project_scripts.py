@@ -381,6 +381,18 @@ def test_port_timing_passes_on_views(tmp_path):
     assert report.read_text() in output
 
 
+def test_port_timing_fails_on_unset_setting(tmp_path):
+    # A derivative's settings that include the base's and name a setting
+    # that neither file nor the environment sets
+    config = tmp_path / "config_bad.mk"
+    config.write_text(f"include {ROOT / 'flow' / 'config.mk'}\nMACRO_LEFS = $(VELVETLEAF_UNSET_SETTING)\n")
+    code, output = run("port_timing.py", tmp_path, "--config", config, "--out", tmp_path / "work")
+    assert code != 0
+    assert "PORT TIMING FAIL" in output
+    assert "VELVETLEAF_UNSET_SETTING is neither set in " in output
+    assert "sessions" not in output
+
+
 def test_port_timing_fails_without_fast_spef(tmp_path):
     views = tmp_path / "views"
     views.mkdir()
