@@ -479,10 +479,10 @@ The derivative's sign-off (``signoff run signoff/velvetleaf_lsc_1p.toml
 Lock, design, size, structure, equivalence, placement, bench, crossings,
 grid, parasitics, electrical, corners, coverage, RTL, power, macros,
 exceptions, clocks, constraints, SDC, routing, gate-level simulation (24
-of 24), IR drop, mutants (the same survivor 7) and LVS passed. DRC with
-the kit's extra rules, the goals (``die_area_um2``, ``power_mw``) and the
-figures had not ended when this record was written, so neither goal is
-measured yet.
+of 24), IR drop, mutants (the same survivor 7) and LVS passed. The run
+was stopped during DRC, before the goals (``die_area_um2``,
+``power_mw``) and the figures; run fix-1p-c measured them on the same build
+(section 12).
 The flow's own antenna check after round 2's routing had listed the same
 net after its three antenna rounds (``ANTENNA_ROUNDS``), and the ECO stage
 counts no antenna violation when it accepts a round. The scan flush on the
@@ -490,11 +490,132 @@ final database (8 chains, 5,787 flops, all intact) and the four-state check
 on the final netlist (632 cycles, no unknown control output) passed, run
 with ``make signoff-1p``'s commands beside the sign-off run.
 
-12 Open
+12 Recorded levels, the derivative's misses listed, and make signoff from an empty build
+========================================================================================
+
+``runs/signoff.csv`` held 15 rows of release 1.1's level
+``velvetleaf_lsc_eco1`` beside the base's. No configuration or target of
+this tree builds that level, since release 1.1 is rebuilt from its own
+commit, d1e18b6, whose ``runs/signoff.csv`` keeps them. Commit c95a12f
+removed them, so the file holds only levels that this tree's ``make
+signoff`` signs off.
+
+Run fix-1p-c is the derivative's whole sign-off on run clean-1p-b's build
+(the final database of commit a06acc5, whose flow inputs the later commits
+do not change), with ``signoff run signoff/velvetleaf_lsc_1p.toml -j 4``
+without ``--record``, then the project's checks of ``make signoff-1p``.
+Besides the two misses of run clean-1p-b (section 11), which it repeated to
+the digit, it gave::
+
+   PASS  drc          3 of 3 items passed, 5232 s
+   FAIL  goals        3 of 4 items passed, 0 s
+         fail power_mw: 36.279 (at most 31.6)
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for velvetleaf_lsc_1p: run once with --record, and commit it
+   figures: ... die_area_um2=2.8317e+06 core_area_um2=2.7591e+06 cell_area_um2=7.4932e+05 wire_length_um=4.3205e+06 power_mw=36.279 ...
+
+The record error belongs to a run without ``--record``; ``make signoff``
+records. The die-area goal passes (2,831,687 um2 against at most
+2,850,000). The power goal does not. The sign-off's instance power file,
+summed by kind of cell against run release-2.0e's, gives the cause:
+
+.. table:: Power on the workload by kind of cell (sums of the sign-off's instance power file)
+
+   ==============================  =====================  =====================
+   Kind                            release-2.0e           fix-1p-c
+   ==============================  =====================  =====================
+   SRAM macros                     7.186 mW (6)           5.258 mW (6)
+   Flip-flops                      11.136 mW (5,370)      11.841 mW (5,789)
+   Clock gates                     0.297 mW (141)         0.364 mW (156)
+   Buffers, inverters, delays      8.892 mW (9,677)       13.170 mW (12,833)
+   Other logic                     4.084 mW (18,833)      5.646 mW (24,115)
+   Total                           31.594 mW              36.279 mW
+   ==============================  =====================  =====================
+
+The single-port macros save 1.93 mW, and the buffers and the logic of the
+line buffer's selects cost 5.8 mW more. Of the buffers' 4.28 mW, the
+fanout buffers take 1.20 mW more (4,296 against 3,291), the wire buffers
+0.44 mW (1,203 against 579), the channel buffers 1.24 mW (920, none in the
+base) and the capacitance buffers 0.24 mW (106 against 6); the clock tree's
+buffers differ by less than 0.3 mW.
+
+Of the project's checks, the scan flush and the four-state check had passed
+beside run clean-1p-b (section 11); the enable slack (worst +0.149 ns setup
+at slow, ``beat`` to slot 1's pair data) and the floorplan check passed.
+The port timing and the views test failed: ``scripts/port_timing.py`` read
+the base's flow settings alone, so it loaded the two-port macro's LEF for
+the derivative's views and every session stopped::
+
+   [ERROR ORD-2013] instance g_slot\[0\].u_sram.u_macro LEF master RM_IHPSG13_1P_512x64_c2_bm_bist not found.
+
+The script takes the level's settings since commit 3ca096b (``--config``,
+which ``make signoff-1p`` and its views test pass), and three scripts read
+settings through one module since commit bf1470d. On the same views it
+passes: 6 sessions, worst port slack +0.068 ns hold at fast on the taps and
++0.473 ns setup at slow from ``sts_tready``. On both levels' builds
+``enable_slack.py`` and ``port_timing.py`` gave the previous scripts'
+reports but for paths and session times, and ``clock_power.py`` on run
+clean-3b's power report wrote the previous script's tables and messages
+unchanged.
+
+``signoff/pending`` lists the derivative's three misses with their figures
+and causes (commit 22a64dc): ``velvetleaf_lsc_1p:slack:setup/func/slow_1p08V_125C``,
+``velvetleaf_lsc_1p:antenna:nets`` and ``velvetleaf_lsc_1p:goals:power_mw``.
+A run of the antenna, slack and goals checks on the same build marked all
+three ``open`` with their rows.
+
+Runs clean-3c (base) and clean-1p-c (derivative) are ``make signoff
+THREADS=7``, started at 13:47 in a fresh clone of commit c95a12f with an
+empty build folder, the command of the report. Commits 3ca096b, 22a64dc
+and bf1470d change only ``signoff/pending``, the project's scripts, their
+tests, the Makefile's script lines and the README, and the clone was
+fast-forwarded to each while the flow ran, before any step that reads
+those files: the run's stages read the same flow inputs as commit
+bf1470d, and its sign-off and scripts read that commit's files. Every
+stage repeated runs clean-3b and clean-1p-b byte for byte (ECO databases
+MD5 ``b7720f14`` and ``cc931dd4``, GDS ``0dfa9683`` and ``ad1037c1``, the
+views' netlists equal), with the ECO rounds of section 11 and the same
+``eco/misses.rpt`` in the derivative.
+
+The base's sign-off ended::
+
+   PASS  drc          3 of 3 items passed, 7630 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=31.594 period_ns=8.978 setup_slack_ns=0.3517 hold_slack_ns=0.06805 ...
+   SIGNOFF PASS velvetleaf_lsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and ``runs/signoff.csv`` did not change. The scan flush (8 chains, 5,368
+flops), the four-state check of both netlists, the enable slack, the
+floorplan check, the port timing and the views test passed.
+
+The derivative's sign-off, with the three rows of ``signoff/pending``,
+ended::
+
+   OPEN  antenna      0 of 1 items passed, 222 s
+   OPEN  slack        38 of 39 items passed, 344 s
+   PASS  drc          3 of 3 items passed, 4595 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=2.8317e+06 ... power_mw=36.279 period_ns=8.978 setup_slack_ns=-0.21119 hold_slack_ns=0.066817 ...
+   SIGNOFF OPEN velvetleaf_lsc_1p (not signed off): 26 passed; open: antenna, slack, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+with the figures of run fix-1p-c, and its 15 figures were written to
+``runs/signoff.csv``, which this record's commit holds. The scan flush (8
+chains, 5,787 flops), the four-state check of both netlists, the enable
+slack, the floorplan check, the port timing and the views test passed.
+``make signoff`` ended with exit 0 at 18:54, 5 hours 7 minutes after it
+started; the derivative's chain is the longer (three ECO rounds, about 50
+minutes each, and a sign-off of 80 minutes, DRC 4,595 s of it).
+
+13 Open
 =======
 
-The derivative misses setup in the function mode at slow by 0.211 ns and
-one antenna rule at sign-off (section 11), so neither it nor release 3.0 is
-signed off. The next floorplan step is to keep only a band in front of each pin row for
-the macros' cells (the flow's ``CHANNEL_RESERVE``) and let the rest of each
-channel take logic.
+The derivative misses setup in the function mode at slow by 0.211 ns, one
+antenna rule (section 11) and its power goal, 36.279 mW against at most
+31.6 (section 12). The three stand in ``signoff/pending``, so its sign-off
+reads SIGNOFF OPEN, and neither it nor release 3.0 is signed off. The next
+floorplan step is to keep only a band in front of each pin row for the
+macros' cells (the flow's ``CHANNEL_RESERVE``) and let the rest of each
+channel take logic. The power goal needs fewer buffers on the line
+buffer's selects and in the channels as well.

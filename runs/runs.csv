@@ -116,3 +116,13 @@ clean-1p-b,eco-round1,24,-0.323,n/a,0.094,n/a,0,43331,59.52,a06acc5
 clean-1p-b,eco-round2,24,-0.466,-8.977,-0.042,n/a,0,43894,59.66,a06acc5
 clean-1p-b,eco-round3,24,-0.427,-10.596,0.067,n/a,0,44328,59.80,a06acc5
 clean-1p-b,final,24,-0.211,-0.839,0.067,n/a,n/a,44328,59.80,a06acc5
+clean-3c,eco-2,24,0.352,0.000,0.094,n/a,0,34264,56.17,c95a12f
+clean-3c,final,24,0.352,0.000,0.068,n/a,n/a,34264,56.17,c95a12f
+clean-1p-c,place,24,-0.670,-38.599,n/a,n/a,n/a,38865,57.06,c95a12f
+clean-1p-c,cts,24,0.119,0.000,0.091,n/a,n/a,42249,59.10,c95a12f
+clean-1p-c,groute,24,-0.084,-0.570,0.094,0,n/a,42872,59.33,c95a12f
+clean-1p-c,droute,24,-1.157,-57.457,0.036,n/a,0,43012,59.35,c95a12f
+clean-1p-c,eco-1,24,-0.323,-1.662,0.094,n/a,0,43331,59.52,c95a12f
+clean-1p-c,eco-2,24,-0.466,-8.977,-0.042,n/a,0,43894,59.66,c95a12f
+clean-1p-c,eco-3,24,-0.427,-10.596,0.067,n/a,0,44328,59.80,c95a12f
+clean-1p-c,final,24,-0.211,-0.839,0.067,n/a,n/a,44328,59.80,c95a12f

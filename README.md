@@ -25,7 +25,7 @@ that signed it off. The repository keeps no tags.
 | 1.0 | 32de1f7 | The block as specified | release-1.0 | SIGNOFF PASS, `make release` passed |
 | 1.1 | d1e18b6 | Frame cause bits (interface specification, section 7.3), an all-layer functional ECO on release 1.0's final database, as level `velvetleaf_lsc_eco1` | release-1.1b | SIGNOFF PASS on both levels, `make release` passed |
 | 2.0 | 3deae70 | Release 1.1's function folded into the RTL, base layers re-spun on the same outline, pins, macro placement and limits, clock network rebuilt and registers gated for power | release-2.0e | SIGNOFF PASS with both power goals, release run passed |
-| 3.0 | in progress | Derivative level `velvetleaf_lsc_1p` with six single-port 512x64 line buffers and an outline about 30% smaller, beside the base level as released | none yet | RTL, tests, specification and flow landed; `make signoff` builds both levels, the base passes and the derivative's sign-off fails setup by 0.211 ns and one antenna rule (runs clean-3b, clean-1p-b) |
+| 3.0 | in progress | Derivative level `velvetleaf_lsc_1p` with six single-port 512x64 line buffers and an outline about 30% smaller, beside the base level as released | none yet | RTL, tests, specification and flow landed; `make signoff` builds both levels, the base passes, and the derivative's sign-off reads SIGNOFF OPEN on three listed misses: setup by 0.211 ns, one antenna rule and the power goal (36.279 mW against 31.6) (runs clean-3c, clean-1p-c) |
 
 Release 2.0 is the signed-off release: run release-2.0e built commit
 3deae70 with `make signoff THREADS=7` in a fresh clone with an empty build
@@ -176,6 +176,16 @@ flow's own timing, which leaves `scan_en` free, and the stage listed the
 miss and went on. Sign-off's function mode reads -0.211 ns of setup at
 slow (6 of 12,566 endpoints, from slot 0's read address to slot 1's pair
 data) and one net over the antenna ratio on Metal2 (354.79 against 200).
+Run fix-1p-c ran that build's sign-off to its end: DRC passes, the die
+area of 2,831,687 um2 meets its goal, and the workload takes 36.279 mW
+against the power goal of 31.6 mW. The single-port macros save 1.93 mW,
+and buffers and the line buffer's selects cost 5.8 mW more (release 3.0
+record, section 12). The three misses stand in `signoff/pending` with their
+figures, so the derivative's sign-off reads SIGNOFF OPEN. Runs clean-3c
+and clean-1p-c, `make signoff` from a fresh clone with an empty build
+folder, repeated both levels' stages byte for byte and ended with exit 0:
+SIGNOFF PASS for the base and SIGNOFF OPEN for the derivative on those
+three rows (record, section 12).
 
 <img src="doc/layout_1p_placed.png" alt="Derivative placed" width="260">
 
@@ -205,7 +215,7 @@ The figures so far are below, beside release 2.0's.
 | Synthesized cell area | 472,697 um2 | 612,550 um2, 532,293 um2 without buffers and ties (run size-1p-b) |
 | Flops / clock gates | 5,370 / 141 | 5,789 / 156 (run size-1p-b) |
 | Core at the floorplan | 1567.68 x 2509.92 um | 1312.80 x 2101.68 um, 51.94%, aspect 1.601 (run place-1p-c) |
-| Die area (goal at most 2,850,000 um2) | 4,021,364 um2 | 2,831,687 um2, 1332.96 x 2124.36 um at the floorplan (run place-1p-c), not yet measured by sign-off |
+| Die area (goal at most 2,850,000 um2) | 4,021,364 um2 | 2,831,687 um2, 1332.96 x 2124.36 um (run fix-1p-c) |
 | Placed cells, utilization | 31,011 | 38,865, 57.06% (run place-1p-c); 39,206, 57.23% (run pass-1p-a) |
 | Placed setup at slow / hold at fast, ideal clocks | | -0.670 / +0.072 ns (run place-1p-c); -0.535 / +0.071 ns (run pass-1p-a; -2.837 ns setup in run place-1p-a, before the read registers' selects moved to the pins) |
 | Setup at slow / hold at fast after the clock tree | | +0.175 / +0.077 ns, 42,836 cells, 59.45% (run pass-1p-a) |
@@ -214,6 +224,9 @@ The figures so far are below, beside release 2.0's.
 | ECO, extracted, flow's constraints | +0.352 / +0.094 ns after 1 round | -0.427 ns setup at slow, +0.067 ns hold at fast after 3 rounds, 44,328 cells, 59.80% (run clean-1p-b) |
 | Sign-off setup at slow / hold at fast, function mode | +0.3517 / +0.06805 ns | -0.211 ns, 6 of 12,566 endpoints, -0.839 ns in all / +0.0668 ns (run clean-1p-b) |
 | Sign-off antenna check | passes | 1 net over the ratio: `g_slot[0].u_sram.queue_data[29]` on Metal2 at `channel_buffer_6755237/A`, 354.79 against 200 (run clean-1p-b) |
+| Power on the workload (derivative's goal at most 31.6 mW) | 31.594 mW | 36.279 mW, goal missed (run fix-1p-c) |
+| DRC, main and extra rules | passes (7,173 s, run clean-3b) | passes (5,232 s, run fix-1p-c) |
+| Worst port slack from the views, `scripts/port_timing.py` | hold +0.072 ns at fast (taps), setup +0.648 ns at slow (`sts_tready`) (run clean-3b) | hold +0.068 ns at fast (taps), setup +0.473 ns at slow (`sts_tready`) (run fix-1p-c) |
 
 The derivative synthesizes to 6,264 more cells than the base without
 buffers and ties (6,520 before the assertion guard of commit 58ab481, which
@@ -274,7 +287,9 @@ runs release-1.0 and release-1.1b. The base level built by the head's
 `make signoff` gives SIGNOFF PASS with run release-2.0e's figures to the
 last digit: run clean-3a from a fresh clone of commit 239e475, and run
 clean-3b on commit a06acc5, whose ECO database is byte for byte clean-3a's
-(release 3.0 record, section 11).
+(release 3.0 record, section 11), and run clean-3c, `make signoff` from a
+fresh clone with an empty build folder, whose stages repeated run clean-3b
+byte for byte (section 12).
 
 Release 3.0 is in progress. Closed so far: the derivative's specification
 (design plan, section 8; the interface specification's collision table),
@@ -289,20 +304,26 @@ derivative's RTL (derivative test plan, `tb/test_plan_1p.rst`), the flow
 of both levels with the base's stages unchanged (run base-check-a), and the
 derivative's scan flush and four-state check before routing (runs
 flush-1p-a, xcheck-1p-a) and on its final database and netlist, its flow
-to GDS and views, its gate-level simulation, LVS and IR drop at sign-off,
-and `make signoff` of both levels from one command (runs clean-3b and
-clean-1p-b). CI runs the derivative's lock, design, bench,
+to GDS and views, its gate-level simulation, LVS, IR drop, DRC and
+die-area goal at sign-off, its enable slack, floorplan and port timing
+checks (runs clean-1p-b, fix-1p-c), and `make signoff` of both levels from
+one command (runs clean-3b and clean-1p-b). `runs/signoff.csv` holds only
+the levels that this tree's `make signoff` signs off; release 1.1's level
+is recorded at its own commit. CI runs the derivative's lock, design, bench,
 coverage and mutants, its tests, and its flow through placement with the
 floorplan check and the early sign-off run.
 
 Open for release 3.0:
 
-* The derivative misses timing and one antenna rule at sign-off (run
-  clean-1p-b, `make signoff` on commit a06acc5): setup in the function
+* The derivative misses timing, one antenna rule and its power goal at
+  sign-off (runs clean-1p-b and fix-1p-c, repeated by run clean-1p-c of
+  `make signoff` from an empty build), each a row of `signoff/pending`,
+  so that its sign-off reads SIGNOFF OPEN: setup in the function
   mode at slow is -0.211 ns (6 of 12,566 endpoints, -0.839 ns in all, slot
-  0's read address into slot 1's pair data), and net
+  0's read address into slot 1's pair data), net
   `g_slot[0].u_sram.queue_data[29]` has an antenna ratio of 354.79 on
-  Metal2 against 200. The flow's own antenna check after the last
+  Metal2 against 200, and the workload takes 36.279 mW against the goal
+  of at most 31.6 mW. The flow's own antenna check after the last
   routing listed the same net after its three antenna rounds, and the ECO
   stage does not count antenna violations when it accepts a round. After three ECO rounds the flow's own timing reads
   -0.427 ns of setup at slow (`scan_en` into slot 0's read data) and
@@ -310,9 +331,7 @@ Open for release 3.0:
   round routes the whole block again (37 to 54 minutes). Its logic fills
   the 528 um strip west of the macro column, while the channels hold only
   the cells that serve one macro, and global route needed 7 to 43 extra
-  iterations (runs pass-1p-a and -b). DRC and the goals (`die_area_um2`,
-  `power_mw`) of that sign-off run had not ended when this was written, so
-  neither goal is measured yet.
+  iterations (runs pass-1p-a and -b).
 * The derivative's SRAM clocks reach the top pair 0.55 ns before the other
   pairs (1.82 ns ahead of the registers' mean against 1.17 to 1.26 ns), more
   than the macro's 1.05 ns input hold needs.
@@ -324,9 +343,13 @@ Open for release 3.0:
   commands beside that run (release 3.0 record, section 11).
 * The derivative's top repeats the base's top except for the line-buffer
   slots (`duplicates`), because the base's RTL stays as released.
-* `make signoff` ran on both levels (runs clean-3b and clean-1p-b);
-  `make release` has not been run on the derivative, and its release run
-  would fail on the misses above.
+* `make signoff` from a fresh clone with an empty build folder (runs
+  clean-3c and clean-1p-c, commit c95a12f brought to bf1470d while it ran,
+  release 3.0 record, section 12) ended with exit 0 in 5 hours 7 minutes:
+  SIGNOFF PASS for `velvetleaf_lsc`, SIGNOFF OPEN for `velvetleaf_lsc_1p`
+  on exactly the three rows of `signoff/pending`, and every project check
+  of both levels passed. `make release` has not been run on the
+  derivative, and its release run would fail on the open items above.
 
 Closed for release 2.0: the fold of release 1.1 into the RTL, model, bench
 and vectors (run fold-a), the tag fault-injection run on `rtl/`, the
